@@ -115,7 +115,9 @@ while the partition's hardware reset is applied.
 
 Every partition gives exactly one word for every ``strobe_valid``, also
 while it is held in soft reset, and all four partitions give it in the
-same cycle.
+same cycle. The partition leaves the axis and overflow fields of its
+word at zero, because the four copies are identical, and the capture
+buffer at the top fills them in.
 
 4 Configuration
 ===============
@@ -146,10 +148,11 @@ and do not wrap.
 --------------------
 
 Every request packet gives exactly one response packet, sent once the
-request's last word has been accepted and all its accesses are done.
-The response header repeats the request header with the status in bits
-11:8. A read response follows it with count + 1 data words, unless the
-status is 1. ``rsp_last`` marks the final word.
+request's last word has been accepted and, for a write, all its writes
+are done. Each data word of a read response is read just before it is
+sent. The response header repeats the request header with the status
+in bits 11:8. A read response follows it with count + 1 data words,
+unless the status is 1. ``rsp_last`` marks the final word.
 
 .. table:: Response status
 

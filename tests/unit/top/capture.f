@@ -1,0 +1,6 @@
++define+FUNCTIONAL
+rtl/capture_ram.sv
+rtl/capture_buffer.sv
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+tests/unit/top/capture_tb.sv

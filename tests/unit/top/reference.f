@@ -1,0 +1,2 @@
+rtl/reference_accumulator.sv
+tests/unit/top/reference_tb.sv
