@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module beat_channel #(
-  parameter int FIT_WINDOW  = 4,
+  parameter int FIT_WINDOW  = 2,
   parameter int INPUT_DELAY = 2
 ) (
   input  logic              clk,

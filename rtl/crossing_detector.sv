@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module crossing_detector #(
-  parameter int FIT_WINDOW   = 4,
+  parameter int FIT_WINDOW   = 2,
   parameter int STAMP_OFFSET = 14
 ) (
   input  logic        clk,

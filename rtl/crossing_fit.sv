@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module crossing_fit #(
-  parameter int FIT_WINDOW = 4
+  parameter int FIT_WINDOW = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
