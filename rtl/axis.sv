@@ -314,6 +314,7 @@ module axis #(
   gain_ram u_gain_ram (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .enable     (gain_enable),
     .write      (gain_write),
     .address    (gain_address),

@@ -5,6 +5,7 @@
 module gain_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -14,6 +15,7 @@ module gain_ram (
 
   logic [47:0] macro_data;
   logic        read_pending;
+  logic        read_clock;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_sram (
     .A_CLK       (clk),
@@ -44,10 +46,17 @@ module gain_ram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_data;
-    end
+  // The macro's write-through changes its outputs on a write, so the
+  // register is gated rather than muxed to keep the read path bare.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= macro_data;
   end
 
 endmodule

@@ -21,7 +21,6 @@ module timestamp_ram (
   logic [31:0] macro_read_data;
   logic [31:0] unused_a_data;
 
-  logic        read_pending;
   logic        bypass_pending;
   logic [31:0] bypass_pending_data;
   logic        bypass;
@@ -87,11 +86,9 @@ module timestamp_ram (
   // the macro, so the written word is carried alongside and replaces it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending   <= 1'b0;
       bypass_pending <= 1'b0;
       bypass         <= 1'b0;
     end else begin
-      read_pending   <= macro_read;
       bypass_pending <= macro_read & macro_write & (macro_read_address == macro_write_address);
       bypass         <= bypass_pending;
     end
@@ -103,10 +100,10 @@ module timestamp_ram (
   end
 
   // Output register at the macro pins
+  // Loaded every cycle with no enable, so the read path is bare. Port B
+  // never writes, so its outputs change only on a read.
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      stored_data <= macro_read_data;
-    end
+    stored_data <= macro_read_data;
   end
 
   assign read_data = bypass ? bypass_data : stored_data;
