@@ -1,0 +1,134 @@
+# ------------------------------------------------------------------
+# flow.mk                     Tool command lines of the flow
+# ------------------------------------------------------------------
+# Included by the Makefile. Only this folder names the tools; the
+# Makefile calls the variables and rules defined here.
+
+SYNTH_EXE    ?= gatesyn
+PNR_EXE      ?= /usr/local/bin/laypnr
+EQCHECK_EXE  ?= eqcheck
+SIM_EXE      ?= poppy
+VIEWER_EXE   ?= openroad
+THREADS      ?= 4
+
+SIGNOFF_SDC_DIR ?= /opt/signoff
+STDCELL_DIR      = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+# $(call synthesize,LEVEL,FILES,SDC,LIBS,LEFS,BLACKBOXES,OUT_DIR)
+# Flops with a scan twin are the only ones synthesis may use, since
+# the layout swaps each for its twin after the floorplan.
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                 sg13g2_sdf* sg13g2_dl*
+
+define synthesize
+	mkdir -p $(7)
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' \
+	SYNTH_LIBS='$(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(4)' \
+	TECH_LEF='$(STDCELL_DIR)/lef/sg13g2_tech.lef' \
+	SYNTH_LEFS='$(STDCELL_DIR)/lef/sg13g2_stdcell.lef $(5)' \
+	SYNTH_BLACKBOXES='$(6)' SYNTH_OUT='$(7)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=medium \
+	SIGNOFF_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+	$(SYNTH_EXE) --run-record $(7)/run.json tools/synth.tcl > $(7)/synth.log 2>&1 \
+	  || { tail -30 $(7)/synth.log; exit 1; }
+	grep -E 'FLOW-040|cells |worst slack' $(7)/synth.log $(7)/results.rpt || true
+endef
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+# The flow's own synthesis stage is skipped: its netlist and SDC are
+# copied in and named with -o, or make would rebuild them. Since -o
+# also hides a new netlist from the stages after it, those stages are
+# cleared first; the flow does not see changes to the hook scripts
+# either.
+# $(call layout,LEVEL,TARGETS)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+define layout
+	rm -f $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_synth.*
+	$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) clean_floorplan clean_place
+	$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	  -o $(CURDIR)/$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
+	  -o $(CURDIR)/$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc \
+	  -o $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
+	  -o $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc \
+	  $(2)
+endef
+
+# A layout tool session on a saved stage.
+# $(call pnr_script,LEVEL,SCRIPT,LOG,VARIABLES)
+define pnr_script
+	$(4) DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base \
+	$(PNR_EXE) -exit -no_init -threads $(THREADS) $(2) > $(3) 2>&1 \
+	  || { tail -30 $(3); exit 1; }
+endef
+
+# Checks of a saved stage. A constraint that matches nothing is a
+# warning of the timer, so its message codes are counted here.
+# $(call stage_checks,LEVEL,STAGE,SDC)
+define stage_checks
+	$(call pnr_script,$(1),flow/common/ci_checks.tcl,$(BUILD)/$(1)/checks_$(2).log,\
+	  STAGE=$(2) LEVEL_SDC=$(3) PLATFORM_DIR=$(STDCELL_DIR) \
+	  CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS_$(1))' FAST_LIB_FILES='$(FAST_LIBS_$(1))')
+	@! grep -E 'CHECK FAIL|STA-036[0-9]|STA-047[01]|unconstrained endpoints|not found' \
+	  $(BUILD)/$(1)/checks_$(2).log
+	@grep 'CHECK DONE' $(BUILD)/$(1)/checks_$(2).log
+
+endef
+
+# Slack, area and worst paths of a saved stage, at both corners.
+# $(call stage_report,LEVEL,STAGE,SDC)
+define stage_report
+	$(call pnr_script,$(1),flow/common/report_timing.tcl,$(BUILD)/$(1)/timing_$(2).log,\
+	  STAGE=$(2) LEVEL_SDC=$(3) PLATFORM_DIR=$(STDCELL_DIR) \
+	  CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS_$(1))' FAST_LIB_FILES='$(FAST_LIBS_$(1))')
+	@grep FIGURE $(BUILD)/$(1)/timing_$(2).log
+
+endef
+
+# Pictures come from the open viewer, reading DEF.
+# $(call picture,DEF,PNG,LEFS,UM_PER_PIXEL)
+define picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS='$(3)' \
+	PICTURE_RESOLUTION=$(4) XDG_RUNTIME_DIR=$$(mktemp -d) \
+	$(VIEWER_EXE) -exit -no_init scripts/picture.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its working
+# folder, so it runs in the real folder with the inputs one below.
+# $(call equivalence,LEVEL,FILES,NETLIST,LIBS,DIR,HINTS)
+# The scan outputs leave both designs, and scan_en and test_mode are
+# held at 0, so the function mode is proved with the chains in place.
+# The reset bypass of test mode is left to the scan shift simulation,
+# since its gate-built mux may pulse where the RTL's cannot.
+define equivalence
+	rm -rf $(5) && mkdir -p $(5)/in
+	$(SYNTH_EXE) ref --top $(1) $(foreach l,$(4),--lib $(l)) --remove-port scan_out \
+	  -o $(5)/in/reference.v $(2) > $(5)/reference.log 2>&1 || { tail -20 $(5)/reference.log; exit 1; }
+	$(PYTHON) scripts/strip_scan_outputs.py $(3) $(1) > $(5)/in/netlist.v
+	cp -r $(6) $(5)/in/hints
+	printf '%s\n' \
+	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
+	  "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(4)))']" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk]" \
+	  "constants: {scan_en: 0, test_mode: 0}" "hints: ['in/hints']" "budget_wall_s: 1200" "threads: $(THREADS)" \
+	  "report_json: report.json" "log_file: eqcheck.log" > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; echo "equivalence exit $$status"; test $$status -eq 0
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
