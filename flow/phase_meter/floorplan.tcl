@@ -1,0 +1,116 @@
+# ------------------------------------------------------------------
+# floorplan.tcl               Top partitions, converter and buffers
+# ------------------------------------------------------------------
+# The four partitions stand in a row along the north edge, u_axis0
+# in the west, with their pins facing the top logic to the south.
+# The converter is centered on the south edge inside a keep-out ring.
+# The capture buffers lie in the south-east beside the east pins,
+# their pins facing the capture logic north of them.
+
+set block  [ord::get_db_block]
+set core   [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
+proc macro_size { inst } {
+    set master [$inst getMaster]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+proc blockage { block x0 y0 x1 y1 } {
+    odb::dbBlockage_create $block [$block micronsToDbu $x0] [$block micronsToDbu $y0] \
+        [$block micronsToDbu $x1] [$block micronsToDbu $y1]
+}
+
+set halo    10.0
+set channel 30.24
+set keepout 30.0
+
+# ------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------
+set partitions {}
+foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "axis" } {
+        lappend partitions $inst
+    }
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+if { [llength $partitions] != 4 } {
+    utl::error FLW 931 "expected four axis partitions, found [llength $partitions]"
+}
+
+lassign [macro_size [lindex $partitions 0]] part_w part_h
+set row_w  [expr { 4 * $part_w + 3 * $channel }]
+set x      [expr { $core_x0 + floor(($core_x1 - $core_x0 - $row_w) / 2 / 0.48) * 0.48 }]
+set part_y [expr { $core_y1 - $part_h }]
+foreach inst $partitions {
+    place_macro -macro_name [$inst getName] -location [list $x $part_y] -orientation R0
+    set x [expr { $x + $part_w + $channel }]
+}
+
+# Channels between partitions hold no cells
+foreach left [lrange $partitions 0 2] right [lrange $partitions 1 3] {
+    set a [$left getBBox]
+    set b [$right getBBox]
+    odb::dbBlockage_create $block [$a xMax] [$a yMin] [$b xMin] [$core yMax]
+}
+blockage $block $core_x0 [expr { $part_y - $halo }] $core_x1 $part_y
+
+# ------------------------------------------------------------------
+# Converter
+# ------------------------------------------------------------------
+set converter [$block findInst u_converter]
+lassign [macro_size $converter] conv_w conv_h
+set conv_x [expr { round(($core_x0 + $core_x1 - $conv_w) / 2 / 0.48) * 0.48 }]
+place_macro -macro_name u_converter -location [list $conv_x $core_y0] -orientation R0
+
+# The keep-out ring takes no cells. Signal layers are blocked over
+# its west, east and south bands; the north band stays open because
+# the converter's own nets cross it to reach its pins.
+set ring_x0 [expr { $conv_x - $keepout }]
+set ring_x1 [expr { $conv_x + $conv_w + $keepout }]
+set ring_y1 [expr { $core_y0 + $conv_h + $keepout }]
+blockage $block $ring_x0 $core_y0 $ring_x1 $ring_y1
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    foreach band [list \
+        [list $ring_x0 0 $conv_x [expr { $core_y0 + $conv_h }]] \
+        [list [expr { $conv_x + $conv_w }] 0 $ring_x1 [expr { $core_y0 + $conv_h }]]] {
+        lassign $band x0 y0 x1 y1
+        odb::dbObstruction_create $block $tech_layer \
+            [$block micronsToDbu $x0] [$block micronsToDbu $y0] \
+            [$block micronsToDbu $x1] [$block micronsToDbu $y1]
+    }
+}
+
+# ------------------------------------------------------------------
+# Capture buffers
+# ------------------------------------------------------------------
+# The banks sit against the east edge, east of the keep-out ring, one
+# above the other with a band of capture logic between them. The
+# lower bank is mirrored so that both face that band.
+set banks {}
+foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "RM_IHPSG13_1P_256x64_c2_bm_bist" } {
+        lappend banks $inst
+    }
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+if { [llength $banks] != 2 } {
+    utl::error FLW 932 "expected two capture banks, found [llength $banks]"
+}
+set capture_band 120.96
+set bank_y $core_y0
+foreach inst $banks orient {MX R0} {
+    lassign [macro_size $inst] bank_w bank_h
+    set bank_x [expr { floor(($core_x1 - $bank_w) / 0.48) * 0.48 - 1.92 }]
+    place_macro -macro_name [$inst getName] -location [list $bank_x $bank_y] -orientation $orient
+    blockage $block [expr { $bank_x - $halo }] [expr { max($core_y0, $bank_y - $halo) }] \
+        $core_x1 [expr { $bank_y + $bank_h + $halo }]
+    set bank_y [expr { $bank_y + $bank_h + $capture_band }]
+}
+
+source flow/common/scan_replace.tcl
