@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------
+# axis.toml                   Partition sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/axis.limits.toml"
+design  = "designs/axis.json"
+
+[files]
+synth = "build/axis/synth/axis.v"
+def   = "build/axis/final/axis.def"
+gds   = "build/axis/final/axis.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/axis.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/axis.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name  = "beat_converter"
+model = ["tb/beat_stimulus_pkg.sv", "tb/beat_converter_model.sv"]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+# Each partition port has 4.0 ns outside and 2.5 ns inside the
+# 7.5 ns period, leaving 1.0 ns for setup, uncertainty and skew
+# between the levels.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 15
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 15
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow"
