@@ -1,0 +1,1077 @@
+// ------------------------------------------------------------------
+// phase_meter_tb.sv           Self-checking top-level testbench
+// ------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module phase_meter_tb;
+
+  // ----------------------------------------------------------------
+  // Case files
+  // ----------------------------------------------------------------
+
+  localparam int STIMULUS_DEPTH = 16384;
+  localparam int ACTION_DEPTH   = 16384;
+  localparam int ROW_DEPTH      = 32768;
+  localparam int CROSSING_DEPTH = 8192;
+  localparam int ROW_WORDS      = 11;
+  localparam string CASES       = "tests/cases/bench/";
+
+  logic [63:0] stimulus [0:STIMULUS_DEPTH - 1];
+  logic [63:0] actions  [0:ACTION_DEPTH - 1];
+  logic [63:0] rows     [0:ROW_DEPTH - 1];
+  logic [63:0] crossings[0:CROSSING_DEPTH - 1];
+
+  int stimulus_count;
+  int action_count;
+  int row_count;
+  int crossing_count;
+
+  // action kinds and flags
+  localparam int SEND          = 1;
+  localparam int TIMESTAMPS    = 2;
+  localparam int FIGURES       = 3;
+  localparam int END           = 4;
+  localparam int DROPPED_FLAG  = 5;
+  localparam int GROUP_DROPS   = 6;
+  localparam int COUNTERS      = 7;
+  localparam int DROPPED_RANGE = 8;
+  localparam int WAIT_RESPONSE = 1;
+  localparam int IDLE_GAPS     = 2;
+  localparam int PINNED        = 4;
+
+  // per-axis expectation bits of a strobe row
+  localparam int CHECK_POSITION  = 8'h01;
+  localparam int EXPECT_INVALID  = 8'h02;
+  localparam int EXPECT_LOST     = 8'h04;
+  localparam int EXPECT_NOT_LOST = 8'h08;
+  localparam int EXPECT_RUNNING  = 8'h10;
+  localparam int EXPECT_STOPPED  = 8'h20;
+  localparam int EXPECT_NO_DROP  = 8'h40;
+  localparam int EXPECT_SETTLING = 8'h80;
+
+  // register map
+  localparam logic [3:0]  WRITE           = 4'd1;
+  localparam logic [3:0]  READ            = 4'd2;
+  localparam logic [3:0]  TOP             = 4'd4;
+  localparam logic [11:0] DROPPED         = 12'h009;
+  localparam logic [11:0] TIMESTAMP_INDEX = 12'h00A;
+  localparam logic [11:0] TIMESTAMP       = 12'h100;
+  localparam logic [11:0] CAPTURE_STATUS  = 12'h001;
+  localparam logic [11:0] DROPPED_GROUPS  = 12'h002;
+  localparam logic [11:0] TIMEBASE_LOW    = 12'h00A;
+
+  localparam int  SLIP_LIMIT      = 40;
+  localparam int  RESPONSE_LIMIT  = 3000;
+  localparam int  MEAN_LIMIT      = 1311;
+  localparam int  FIFO_GROUPS_MIN = 126;
+  localparam int  FIFO_GROUPS_MAX = 134;
+
+  // ----------------------------------------------------------------
+  // Design
+  // ----------------------------------------------------------------
+
+  logic        clk = 1'b0;
+  logic        rst_n;
+  logic        cfg_valid = 1'b0;
+  logic        cfg_ready;
+  logic [31:0] cfg_data = '0;
+  logic        cfg_last = 1'b0;
+  logic        rsp_valid;
+  logic        rsp_ready;
+  logic [31:0] rsp_data;
+  logic        rsp_last;
+  logic        pos_valid;
+  logic        pos_ready;
+  logic [63:0] pos_data;
+  logic        pos_last;
+  logic        strobe;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [3:0]  scan_in = '0;
+  logic [3:0]  scan_out;
+  logic [4:0]  beat_p = '0;
+  logic [4:0]  beat_n = '0;
+
+  phase_meter dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_valid (cfg_valid),
+    .cfg_ready (cfg_ready),
+    .cfg_data  (cfg_data),
+    .cfg_last  (cfg_last),
+    .rsp_valid (rsp_valid),
+    .rsp_ready (rsp_ready),
+    .rsp_data  (rsp_data),
+    .rsp_last  (rsp_last),
+    .pos_valid (pos_valid),
+    .pos_ready (pos_ready),
+    .pos_data  (pos_data),
+    .pos_last  (pos_last),
+    .strobe    (strobe),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .beat_p    (beat_p),
+    .beat_n    (beat_n)
+  );
+
+  // ----------------------------------------------------------------
+  // Run state
+  // ----------------------------------------------------------------
+
+  string test_name;
+  int    error_prints = 40;
+  bit    trace = 1'b0;
+  real   period_ns;
+  int    edge_count = 0;
+  int    errors = 0;
+  bit    judging = 1'b0;
+  int    reset_release = 0;
+  int    reset_epoch = 0;
+
+  // configuration stream
+  int    requests_sent = 0;
+  int    responses_done = 0;
+  int    expect_kind[$];
+  int    expect_start[$];
+  int    expect_count[$];
+  int    expect_ticket[$];
+  logic [31:0] expect_header[$];
+  logic [31:0] response_words[0:299];
+  int    response_length = 0;
+  logic [31:0] captured[0:299];
+  int    captured_length = 0;
+  bit    rsp_held = 1'b0;
+  logic [31:0] rsp_data_held;
+  logic  rsp_last_held;
+
+  // position stream
+  bit    pos_held = 1'b0;
+  logic [63:0] pos_data_held;
+  logic  pos_last_held;
+  logic [63:0] group[0:3];
+  int    group_fill = 0;
+  int    group_first_seen = -1;
+  int    next_row = 0;
+  int    epoch_first_row = 0;
+  int    rows_at_edge = 0;
+  int    groups_delivered = 0;
+  int    groups_complete = 0;
+  int    skipped_rows = 0;
+  int    skipped_since_clear = 0;
+  int    pending_at_edge[0:2047];
+  bit    row_dropped[0:2047];
+
+  // per-axis position checking
+  bit     offset_known[0:3];
+  longint offset_fringes[0:3];
+  longint error_sum[0:3];
+  int     error_samples[0:3];
+  int     checked_words[0:3];
+  int     dropped_seen[0:3];
+  int     dropped_flag_mask = 0;
+
+  // figures
+  int    strobe_to_output_max = -1;
+  int    sample_to_strobe_min = 1 << 30;
+  int    unmatched_ages = 0;
+
+  // timestamps and counters
+  longint timebase_offset;
+  int     counter_edge = -1;
+  logic [31:0] counter_value;
+  int     counter_epoch = -1;
+  int     axis_first[0:4];
+
+  // ----------------------------------------------------------------
+  // Reporting
+  // ----------------------------------------------------------------
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_prints)
+      $display("ERROR cycle %0d: %s", edge_count, message);
+  endfunction
+
+  function automatic longint wrap40(longint value);
+    return longint'({{24{value[39]}}, value[39:0]});
+  endfunction
+
+  function automatic longint wrap32(longint value);
+    return longint'({{32{value[31]}}, value[31:0]});
+  endfunction
+
+  function automatic string fringes(longint q16);
+    return $sformatf("%0.4f", real'(q16) / 65536.0);
+  endfunction
+
+  function automatic logic [63:0] row_word(int row, int word);
+    return rows[1 + row * ROW_WORDS + word];
+  endfunction
+
+  function automatic int row_edge(int row);
+    return int'(row_word(row, 0));
+  endfunction
+
+  function automatic logic [7:0] row_sequence(int row);
+    logic [63:0] word;
+    word = row_word(row, 1);
+    return word[39:32];
+  endfunction
+
+  function automatic logic [7:0] row_code(int row, int axis);
+    logic [63:0] word;
+    word = row_word(row, 1);
+    return word[8 * axis +: 8];
+  endfunction
+
+  function automatic int row_byte(int row, int word_index, int position);
+    logic [63:0] word;
+    word = row_word(row, word_index);
+    return int'(word[8 * position +: 8]);
+  endfunction
+
+  function automatic longint row_unsigned16(int row, int word_index, int axis);
+    logic [63:0] word;
+    word = row_word(row, word_index);
+    return longint'(word[16 * axis +: 16]);
+  endfunction
+
+  function automatic int field16(logic [63:0] word, int axis);
+    logic [15:0] value;
+    value = word[16 * axis +: 16];
+    return int'(signed'(value));
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Clock, stimulus and watchdog
+  // ----------------------------------------------------------------
+
+  task automatic apply_stimulus(int index);
+    logic [63:0] word;
+    word = stimulus[1 + index];
+    beat_stimulus_pkg::converter_input = word[59:0];
+    strobe    = word[60];
+    rst_n     = word[61];
+    pos_ready = word[62];
+    rsp_ready = word[63];
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    void'($value$plusargs("errors=%d", error_prints));
+
+    // gate-level runs fill uninitialised bench variables at random
+    for (int row = 0; row < 2048; row++) begin
+      pending_at_edge[row] = 0;
+      row_dropped[row] = 1'b0;
+    end
+    for (int axis = 0; axis < 4; axis++) begin
+      offset_known[axis] = 1'b0;
+      offset_fringes[axis] = 0;
+      error_sum[axis] = 0;
+      error_samples[axis] = 0;
+      checked_words[axis] = 0;
+      dropped_seen[axis] = 0;
+    end
+    trace = $test$plusargs("trace");
+
+    // case files
+    $readmemh({CASES, test_name, ".stim"}, stimulus);
+    $readmemh({CASES, test_name, ".actions"}, actions);
+    $readmemh({CASES, test_name, ".strobes"}, rows);
+    $readmemh({CASES, test_name, ".crossings"}, crossings);
+    stimulus_count = int'(stimulus[0]);
+    action_count   = int'(actions[0]);
+    row_count      = int'(rows[0]) / ROW_WORDS;
+    crossing_count = int'(crossings[0]);
+    if (stimulus[0] === 'x || stimulus_count < 100 || stimulus_count >= STIMULUS_DEPTH) begin
+      $display("ERROR no stimulus for run %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    for (int axis = 0; axis <= 4; axis++) begin
+      axis_first[axis] = crossing_count + 1;
+      for (int k = crossing_count; k >= 1; k--)
+        if (int'(crossings[k][63:62]) >= axis)
+          axis_first[axis] = k;
+    end
+    $display("run %s: %0d cycles, %0d strobes, period %0.3f ns", test_name, stimulus_count, row_count, period_ns);
+
+    apply_stimulus(0);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      watchdog();
+      execute_actions();
+    join_none
+  end
+
+  always @(negedge clk) begin
+    if (edge_count < stimulus_count)
+      apply_stimulus(edge_count);
+    else if (edge_count == stimulus_count)
+      fail("the run outlasted its stimulus");
+  end
+
+  task automatic watchdog();
+    repeat (stimulus_count + 4000) @(posedge clk);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Monitors
+  // ----------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (edge_count == 2)
+      judging = 1'b1;
+    if (judging)
+      monitor_edge();
+    edge_count = edge_count + 1;
+  end
+
+  task automatic monitor_edge();
+    bit in_reset;
+    in_reset = (rst_n !== 1'b1) || (edge_count <= reset_release + 1);
+
+    // control outputs known, quiet in reset
+    if ({cfg_ready, rsp_valid, pos_valid} === 3'bxxx || ^{cfg_ready, rsp_valid, pos_valid} === 1'bx)
+      fail("cfg_ready, rsp_valid or pos_valid unknown");
+    if (in_reset && (cfg_ready !== 1'b0 || rsp_valid !== 1'b0 || pos_valid !== 1'b0))
+      fail($sformatf("stream active in reset: cfg_ready %b rsp_valid %b pos_valid %b", cfg_ready, rsp_valid, pos_valid));
+    if (rst_n !== 1'b1) begin
+      rsp_held = 1'b0;
+      pos_held = 1'b0;
+      return;
+    end
+
+    monitor_response();
+    monitor_request();
+    note_strobe_rows();
+    monitor_position();
+  endtask
+
+  task automatic monitor_request();
+    if (cfg_valid && cfg_ready === 1'b1 && rsp_valid === 1'b1 && rsp_ready !== 1'b1)
+      fail("configuration word accepted while a response is held");
+  endtask
+
+  task automatic monitor_response();
+    if (rsp_held) begin
+      if (rsp_valid !== 1'b1)
+        fail("rsp_valid dropped before the word was accepted");
+      else if (rsp_data !== rsp_data_held || rsp_last !== rsp_last_held)
+        fail("rsp_data or rsp_last changed while held");
+    end
+    rsp_held = (rsp_valid === 1'b1) && (rsp_ready !== 1'b1);
+    rsp_data_held = rsp_data;
+    rsp_last_held = rsp_last;
+    if (rsp_valid !== 1'b1 || rsp_ready !== 1'b1)
+      return;
+    if (response_length < 300)
+      response_words[response_length] = rsp_data;
+    response_length++;
+    if (rsp_last === 1'b1) begin
+      check_response();
+      response_length = 0;
+    end
+  endtask
+
+  task automatic check_response();
+    int kind;
+    int start;
+    int count;
+    logic [63:0] expected;
+    if (expect_kind.size() == 0) begin
+      fail($sformatf("response %08x without a request", response_words[0]));
+      return;
+    end
+    kind  = expect_kind.pop_front();
+    start = expect_start.pop_front();
+    count = expect_count.pop_front();
+    void'(expect_ticket.pop_front());
+    if (kind == 0) begin
+      if (response_length != count)
+        fail($sformatf("response to %08x has %0d words, expected %0d",
+                       actions[start][31:0], response_length, count));
+      for (int k = 0; k < count && k < response_length && k < 300; k++) begin
+        expected = actions[start + k];
+        if (((response_words[k] ^ expected[31:0]) & expected[63:32]) !== 32'h0)
+          fail($sformatf("response word %0d is %08x, expected %08x under mask %08x",
+                         k, response_words[k], expected[31:0], expected[63:32]));
+      end
+    end else begin
+      logic [31:0] header_value;
+      header_value = expect_header.pop_front();
+      if (response_words[0] !== header_value)
+        fail($sformatf("response header %08x, expected %08x", response_words[0], header_value));
+      if (response_length != count)
+        fail($sformatf("response to %08x has %0d words, expected %0d", header_value, response_length, count));
+      for (int k = 0; k < response_length && k < 300; k++)
+        captured[k] = response_words[k];
+      captured_length = response_length;
+    end
+    responses_done++;
+  endtask
+
+  // rows whose strobe edge is now: FIFO depth seen by that strobe
+  task automatic note_strobe_rows();
+    while (rows_at_edge < row_count && row_edge(rows_at_edge) <= edge_count) begin
+      if (rows_at_edge < 2048)
+        pending_at_edge[rows_at_edge] = rows_at_edge - epoch_first_row - groups_delivered;
+      rows_at_edge++;
+    end
+  endtask
+
+  task automatic monitor_position();
+    if (pos_held) begin
+      if (pos_valid !== 1'b1)
+        fail("pos_valid dropped before the word was accepted");
+      else if (pos_data !== pos_data_held || pos_last !== pos_last_held)
+        fail("pos_data or pos_last changed while held");
+    end
+    pos_held = (pos_valid === 1'b1) && (pos_ready !== 1'b1);
+    pos_data_held = pos_data;
+    pos_last_held = pos_last;
+    if (pos_valid === 1'b1 && pos_last === 1'b1 && group_fill == 3 && group_first_seen < 0)
+      group_first_seen = edge_count;
+    if (pos_valid !== 1'b1 || pos_ready !== 1'b1)
+      return;
+    if (pos_last !== (group_fill == 3))
+      fail($sformatf("pos_last %b on word %0d of a group", pos_last, group_fill));
+    if (pos_data[15:14] !== group_fill[1:0])
+      fail($sformatf("word %0d of a group carries axis %0d", group_fill, pos_data[15:14]));
+    group[group_fill] = pos_data;
+    group_fill++;
+    if (pos_last === 1'b1 || group_fill == 4) begin
+      if (group_first_seen < 0)
+        group_first_seen = edge_count;
+      check_group();
+      group_fill = 0;
+      group_first_seen = -1;
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Position groups
+  // ----------------------------------------------------------------
+
+  task automatic check_group();
+    int row;
+    int skipped;
+    logic [7:0] sequence_number;
+    sequence_number = group[0][23:16];
+    groups_delivered++;
+    if (group_fill != 4) begin
+      fail($sformatf("group of %0d words", group_fill));
+      return;
+    end
+    groups_complete++;
+    for (int axis = 1; axis < 4; axis++)
+      if (group[axis][23:16] !== sequence_number)
+        fail($sformatf("word %0d has sequence %0d, word 0 has %0d", axis, group[axis][23:16], sequence_number));
+
+    // match the group to its strobe row; rows passed over were dropped
+    row = next_row;
+    while (row < row_count && row_sequence(row) !== sequence_number)
+      row++;
+    if (row >= row_count || row_edge(row) > edge_count) begin
+      fail($sformatf("group with sequence %0d matches no strobe (next expected %0d)",
+                     sequence_number, next_row < row_count ? int'(row_sequence(next_row)) : -1));
+      return;
+    end
+    skipped = row - next_row;
+    for (int k = next_row; k < row && k < 2048; k++)
+      row_dropped[k] = 1'b1;
+    skipped_rows += skipped;
+    skipped_since_clear += skipped;
+    for (int axis = 0; axis < 4; axis++)
+      if (group[axis][9] !== (skipped > 0))
+        fail($sformatf("sequence %0d axis %0d: overflow flag %b after %0d dropped groups",
+                       sequence_number, axis, group[axis][9], skipped));
+    next_row = row + 1;
+
+    if (group_first_seen - 1 - row_edge(row) > strobe_to_output_max && skipped == 0)
+      strobe_to_output_max = group_first_seen - 1 - row_edge(row);
+    for (int axis = 0; axis < 4; axis++)
+      check_word(row, axis, group[axis]);
+  endtask
+
+  task automatic check_word(int row, int axis, logic [63:0] word);
+    logic [7:0] code;
+    longint truth;
+    longint position;
+    longint tolerance;
+    longint error;
+    longint model;
+    int     n_low;
+    int     n_high;
+    int     age_low;
+    int     age_high;
+    bit valid, lost, settling, dropped, running;
+    int age;
+    string where;
+
+    code      = row_code(row, axis);
+    truth     = longint'(row_word(row, 2 + axis));
+    tolerance = row_unsigned16(row, 6, axis);
+    n_low     = field16(row_word(row, 7), axis);
+    n_high    = field16(row_word(row, 8), axis);
+    model     = longint'(field16(row_word(row, 9), axis));
+    age_low   = row_byte(row, 10, 2 * axis + 1);
+    age_high  = row_byte(row, 10, 2 * axis);
+    valid     = word[13];
+    lost      = word[12];
+    settling  = word[11];
+    dropped   = word[10];
+    running   = word[8];
+    age       = int'(word[7:0]);
+    where     = $sformatf("strobe %0d (edge %0d) axis %0d", row, row_edge(row), axis);
+
+    if ($isunknown(word[23:0]))
+      fail($sformatf("%s: unknown flags %06x", where, word[23:0]));
+
+    // flags among themselves
+    if (valid && (!running || lost || settling))
+      fail($sformatf("%s: valid with running %b lost %b settling %b", where, running, lost, settling));
+    if (!running && (!settling || valid))
+      fail($sformatf("%s: stopped but settling %b valid %b", where, settling, valid));
+    if (dropped)
+      dropped_seen[axis]++;
+
+    // flags against the run
+    if ((code & CHECK_POSITION) && !valid)
+      fail($sformatf("%s: word not valid (lost %b settling %b running %b)", where, lost, settling, running));
+    if ((code & EXPECT_INVALID) && valid)
+      fail($sformatf("%s: word valid too early or while lost", where));
+    if ((code & EXPECT_LOST) && !lost)
+      fail($sformatf("%s: lost flag not set", where));
+    if ((code & EXPECT_NOT_LOST) && lost)
+      fail($sformatf("%s: lost flag set", where));
+    if ((code & EXPECT_RUNNING) && !running)
+      fail($sformatf("%s: running flag clear", where));
+    if ((code & EXPECT_STOPPED) && running)
+      fail($sformatf("%s: running flag set while held in soft reset", where));
+    if ((code & EXPECT_SETTLING) && !settling)
+      fail($sformatf("%s: settling flag clear", where));
+    if ((code & EXPECT_NO_DROP) && dropped)
+      fail($sformatf("%s: dropped flag set", where));
+    if (age < age_low || age > age_high)
+      fail($sformatf("%s: age %0d outside %0d to %0d", where, age, age_low, age_high));
+
+    if (!valid) begin
+      offset_known[axis] = 1'b0;
+      return;
+    end
+    if (!(code & CHECK_POSITION))
+      return;
+
+    // position against the model, with the whole-fringe offset of this run
+    if ($isunknown(word[63:24])) begin
+      fail($sformatf("%s: position unknown (%010x)", where, word[63:24]));
+      offset_known[axis] = 1'b0;
+      return;
+    end
+    position = wrap40(longint'(word[63:24]));
+    if (!offset_known[axis]) begin
+      offset_fringes[axis] = wrap40(truth - position + 64'sd32768) >>> 16;
+      offset_known[axis] = 1'b1;
+      if (offset_fringes[axis] < n_low || offset_fringes[axis] > n_high)
+        fail($sformatf("%s: position starts %0d fringes from the true phase, expected %0d to %0d",
+                       where, offset_fringes[axis], n_low, n_high));
+    end
+    error = wrap40(position - (truth - (offset_fringes[axis] <<< 16)));
+    checked_words[axis]++;
+    if (error > tolerance || error < -tolerance)
+      fail($sformatf("%s: position %s, model %s, error %s over tolerance %s", where,
+                     fringes(position), fringes(truth - (offset_fringes[axis] <<< 16)),
+                     fringes(error), fringes(tolerance)));
+    error_sum[axis] += error - model;
+    error_samples[axis]++;
+    note_latency(row, axis, age);
+  endtask
+
+  // newest sample behind the word: the axis crossing that its age points at
+  task automatic note_latency(int row, int axis, int age);
+    longint target;
+    longint best;
+    int newest;
+    int low;
+    int high;
+    target = (longint'(row_edge(row)) * 256) - 128 - (longint'(age) * 256) - 128;
+
+    // crossings are listed by axis, in time order
+    low = axis_first[axis];
+    high = axis_first[axis + 1] - 1;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (longint'(crossings[middle][31:0]) < target)
+        low = middle;
+      else
+        high = middle;
+    end
+    best = 64'sd1 << 40;
+    newest = -1;
+    for (int k = low; k <= high && k < axis_first[axis + 1]; k++) begin
+      longint distance;
+      distance = longint'(crossings[k][31:0]) - target;
+      if (distance < 0)
+        distance = -distance;
+      if (distance < best) begin
+        best = distance;
+        newest = int'(crossings[k][51:32]);
+      end
+    end
+    if (newest < 0 || best > 384) begin
+      unmatched_ages++;
+      return;
+    end
+    if (row_edge(row) - newest - 2 < sample_to_strobe_min)
+      sample_to_strobe_min = row_edge(row) - newest - 2;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Configuration driver
+  // ----------------------------------------------------------------
+
+  task automatic wait_edge_index(int target);
+    while (edge_count < target)
+      @(negedge clk);
+  endtask
+
+  // drive one packet; returns 0 if a hardware reset cut it off
+  task automatic drive_packet(int first, int length, bit gaps, output bit completed);
+    int epoch;
+    epoch = reset_epoch;
+    completed = 1'b0;
+    for (int k = 0; k < length; k++) begin
+      if (gaps && ($urandom % 4) == 0) begin
+        cfg_valid = 1'b0;
+        @(negedge clk);
+      end
+      cfg_valid = 1'b1;
+      cfg_data  = actions[first + k][31:0];
+      cfg_last  = actions[first + k][32];
+      do begin
+        @(posedge clk);
+        if (rst_n !== 1'b1 || reset_epoch != epoch) begin
+          @(negedge clk);
+          cfg_valid = 1'b0;
+          return;
+        end
+      end while (cfg_ready !== 1'b1);
+      @(negedge clk);
+    end
+    cfg_valid = 1'b0;
+    cfg_last  = 1'b0;
+    completed = 1'b1;
+  endtask
+
+  task automatic wait_response(int ticket);
+    int deadline;
+    deadline = edge_count + RESPONSE_LIMIT;
+    while (responses_done < ticket && edge_count < deadline && expect_ticket.size() > 0)
+      @(negedge clk);
+    if (responses_done < ticket && expect_ticket.size() > 0)
+      fail($sformatf("no response to request %0d after %0d cycles", ticket, RESPONSE_LIMIT));
+  endtask
+
+  // a request built by the bench itself, read data into captured[]
+  task automatic request(logic [31:0] header_word, int words, output bit ok);
+    int ticket;
+    bit completed;
+    logic [31:0] expected_header;
+    expected_header = header_word & ~32'h0F00;
+    cfg_valid = 1'b1;
+    cfg_data  = header_word;
+    cfg_last  = 1'b1;
+    requests_sent++;
+    ticket = requests_sent;
+    expect_kind.push_back(1);
+    expect_start.push_back(0);
+    expect_count.push_back(words);
+    expect_ticket.push_back(ticket);
+    expect_header.push_back(expected_header);
+    ok = 1'b0;
+    do
+      @(posedge clk);
+    while (cfg_ready !== 1'b1 && rst_n === 1'b1);
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    cfg_last  = 1'b0;
+    wait_response(ticket);
+    ok = (responses_done >= ticket) && (captured_length == words);
+  endtask
+
+  task automatic read_registers(logic [3:0] target, logic [11:0] address, int count, output bit ok);
+    request({READ, target, address, 4'h0, 8'(count - 1)}, count + 1, ok);
+  endtask
+
+  task automatic write_register(logic [3:0] target, logic [11:0] address, logic [31:0] value);
+    bit ok;
+    int ticket;
+    cfg_valid = 1'b1;
+    cfg_data  = {WRITE, target, address, 4'h0, 8'h00};
+    cfg_last  = 1'b0;
+    requests_sent++;
+    ticket = requests_sent;
+    expect_kind.push_back(1);
+    expect_start.push_back(0);
+    expect_count.push_back(1);
+    expect_ticket.push_back(ticket);
+    expect_header.push_back({WRITE, target, address, 4'h0, 8'h00});
+    do
+      @(posedge clk);
+    while (cfg_ready !== 1'b1 && rst_n === 1'b1);
+    @(negedge clk);
+    cfg_data = value;
+    cfg_last = 1'b1;
+    do
+      @(posedge clk);
+    while (cfg_ready !== 1'b1 && rst_n === 1'b1);
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    cfg_last  = 1'b0;
+    wait_response(ticket);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Actions
+  // ----------------------------------------------------------------
+
+  task automatic execute_actions();
+    int pointer;
+    logic [63:0] head;
+    int kind;
+    int flags;
+    int length;
+    int at;
+    pointer = 1;
+    @(negedge clk);
+    while (pointer <= action_count) begin
+      head   = actions[pointer];
+      kind   = int'(head[63:56]);
+      flags  = int'(head[55:48]);
+      length = int'(head[47:32]);
+      at     = int'(head[31:0]);
+      wait_edge_index(at);
+      if ((flags & PINNED) && kind == SEND && edge_count > at + SLIP_LIMIT)
+        fail($sformatf("action at %0d started %0d cycles late", at, edge_count - at));
+      while (rst_n !== 1'b1)
+        @(negedge clk);
+      if (trace)
+        $display("cycle %0d: action %0d scheduled at %0d, first word %08x", edge_count, kind, at, actions[pointer + 1][31:0]);
+      case (kind)
+        SEND: begin
+          int responses;
+          int ticket;
+          bit completed;
+          responses = int'(actions[pointer + 1 + length][15:0]);
+          requests_sent++;
+          ticket = requests_sent;
+          expect_kind.push_back(0);
+          expect_start.push_back(pointer + 2 + length);
+          expect_count.push_back(responses);
+          expect_ticket.push_back(ticket);
+          drive_packet(pointer + 1, length, (flags & IDLE_GAPS) != 0, completed);
+          if (completed && (flags & WAIT_RESPONSE))
+            wait_response(ticket);
+          pointer += 2 + length + responses;
+        end
+        TIMESTAMPS: begin
+          check_timestamps(flags, length);
+          pointer += 1;
+        end
+        FIGURES: begin
+          print_figures();
+          pointer += 1;
+        end
+        END: begin
+          end_of_run();
+          return;
+        end
+        DROPPED_FLAG: begin
+          dropped_flag_mask = flags;
+          pointer += 1;
+        end
+        GROUP_DROPS: begin
+          check_group_drops(flags);
+          pointer += 1;
+        end
+        COUNTERS: begin
+          check_counters();
+          pointer += 1;
+        end
+        DROPPED_RANGE: begin
+          check_dropped_range(flags, int'(actions[pointer + 1][15:0]), int'(actions[pointer + 1][31:16]));
+          pointer += 1 + length;
+        end
+        default: begin
+          fail($sformatf("unknown action %0d", kind));
+          pointer += 1;
+        end
+      endcase
+    end
+    fail("actions ended without END");
+    finish_run();
+  endtask
+
+  // a hardware reset cuts every request and response in flight
+  always @(negedge rst_n) begin
+    if (judging) begin
+      reset_epoch++;
+      while (expect_ticket.size() > 0) begin
+        void'(expect_kind.pop_front());
+        void'(expect_start.pop_front());
+        void'(expect_count.pop_front());
+        void'(expect_ticket.pop_front());
+        responses_done++;
+      end
+      while (expect_header.size() > 0)
+        void'(expect_header.pop_front());
+      response_length = 0;
+      group_fill = 0;
+      group_first_seen = -1;
+      for (int axis = 0; axis < 4; axis++)
+        offset_known[axis] = 1'b0;
+    end
+  end
+
+  // rst_n changes between edges, so edge_count is the first edge that sees it high
+  always @(posedge rst_n) begin
+    if (judging) begin
+      reset_release = edge_count;
+      while (next_row < row_count && row_edge(next_row) < reset_release)
+        next_row++;
+      epoch_first_row = next_row;
+      groups_delivered = 0;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Special checks
+  // ----------------------------------------------------------------
+
+  task automatic check_timestamps(int axis, int entries);
+    bit ok;
+    int index;
+    logic [31:0] stamps[0:255];
+    int gathered;
+    int first;
+    int list[0:4095];
+    int listed;
+    int chosen;
+    longint offset;
+    longint worst;
+    longint chosen_worst;
+    longint expected_offset;
+    int index_edge;
+
+    read_registers(axis[3:0], TIMESTAMP_INDEX, 1, ok);
+    if (!ok) begin
+      fail($sformatf("axis %0d: TIMESTAMP_INDEX read failed", axis));
+      return;
+    end
+    index = int'(captured[1][7:0]);
+    index_edge = edge_count;
+
+    // oldest first, split where the address would run past the buffer
+    gathered = 0;
+    first = (index - entries + 256) % 256;
+    while (gathered < entries) begin
+      int chunk;
+      chunk = entries - gathered;
+      if (first + chunk > 256)
+        chunk = 256 - first;
+      read_registers(axis[3:0], TIMESTAMP + 12'(first), chunk, ok);
+      if (!ok) begin
+        fail($sformatf("axis %0d: TIMESTAMP read failed", axis));
+        return;
+      end
+      for (int k = 0; k < chunk; k++)
+        stamps[gathered + k] = captured[1 + k];
+      gathered += chunk;
+      first = (first + chunk) % 256;
+    end
+
+    // crossings of this axis that are surely processed
+    listed = 0;
+    for (int k = 1; k <= crossing_count; k++)
+      if (int'(crossings[k][63:62]) == axis && int'(crossings[k][51:32]) < index_edge - 12 && listed < 4096) begin
+        list[listed] = k;
+        listed++;
+      end
+
+    // The timebase loads 1 at the second edge after the one that first sees
+    // rst_n high, so a stamp is 256 (reset_release + 1) below the bench's
+    // instant of the same sample.  The newest stamp must belong to one of
+    // the last crossings, and every stamp must then fit.
+    expected_offset = -(longint'(reset_release) + 1) <<< 8;
+    chosen = -1;
+    chosen_worst = 64'sd1 << 40;
+    for (int candidate = listed - 1; candidate >= listed - 40 && candidate >= entries - 1; candidate--) begin
+      offset = expected_offset;
+      worst = 0;
+      for (int k = 0; k < entries; k++) begin
+        longint residual;
+        longint bound;
+        residual = wrap32(longint'(stamps[entries - 1 - k]) - longint'(crossings[list[candidate - k]][31:0]) - offset);
+        bound = longint'(crossings[list[candidate - k]][61:52]);
+        if (residual < 0)
+          residual = -residual;
+        if (residual - bound > worst)
+          worst = residual - bound;
+      end
+      if (worst < chosen_worst) begin
+        chosen_worst = worst;
+        chosen = candidate;
+        timebase_offset = offset;
+      end
+    end
+    if (chosen < 0 || chosen_worst > 0) begin
+      fail($sformatf("axis %0d: %0d timestamps fit no run of true crossings within the fit bound (worst excess %0d/256 sample)",
+                     axis, entries, chosen_worst));
+      return;
+    end
+    $display("axis %0d: %0d timestamps within the fit bound of the true crossings", axis, entries);
+    if (trace)
+      for (int k = 0; k < entries; k++)
+        $display("timestamp %0d axis %0d crossing %0d stamp %0d true %0d", k, axis, chosen - entries + 1 + k,
+                 longint'(stamps[k]) - timebase_offset, crossings[list[chosen - entries + 1 + k]][31:0]);
+  endtask
+
+  task automatic check_counters();
+    bit ok;
+    int taken_low;
+    int taken_high;
+    read_registers(TOP, TIMEBASE_LOW, 3, ok);
+    if (!ok) begin
+      fail("TIMEBASE_LOW, TIMEBASE_HIGH, STROBE_SEQUENCE read failed");
+      return;
+    end
+    if (captured[2] !== 32'h0)
+      fail($sformatf("TIMEBASE_HIGH %08x in a short run", captured[2]));
+    if (int'(captured[1]) > edge_count - reset_release + 2 || int'(captured[1]) < edge_count - reset_release - 60)
+      fail($sformatf("TIMEBASE_LOW %0d, %0d cycles after the reset", captured[1], edge_count - reset_release));
+    if (counter_edge >= 0 && counter_epoch == reset_epoch) begin
+      int expected;
+      expected = edge_count - counter_edge;
+      if (int'(captured[1] - counter_value) > expected + 4 || int'(captured[1] - counter_value) < expected - 4)
+        fail($sformatf("timebase advanced %0d in %0d cycles", captured[1] - counter_value, expected));
+    end
+    counter_edge  = edge_count;
+    counter_value = captured[1];
+    counter_epoch = reset_epoch;
+
+    taken_low = 0;
+    taken_high = 0;
+    for (int row = epoch_first_row; row < row_count; row++) begin
+      if (row_edge(row) <= edge_count - 60)
+        taken_low++;
+      if (row_edge(row) <= edge_count)
+        taken_high++;
+    end
+    if (!(int'(captured[3][7:0]) inside {[taken_low % 256 : taken_high % 256]}) && taken_low / 256 == taken_high / 256)
+      fail($sformatf("STROBE_SEQUENCE %0d, expected %0d to %0d", captured[3][7:0], taken_low % 256, taken_high % 256));
+  endtask
+
+  task automatic check_group_drops(int clear);
+    bit ok;
+    read_registers(TOP, DROPPED_GROUPS, 1, ok);
+    if (!ok) begin
+      fail("DROPPED_GROUPS read failed");
+      return;
+    end
+    if (int'(captured[1][15:0]) != skipped_since_clear)
+      fail($sformatf("DROPPED_GROUPS %0d, but %0d sequence numbers were missing", captured[1][15:0], skipped_since_clear));
+    else
+      $display("DROPPED_GROUPS %0d matches the missing sequence numbers", skipped_since_clear);
+    if (clear) begin
+      write_register(TOP, CAPTURE_STATUS, 32'h0001_0000);
+      skipped_since_clear = 0;
+    end
+  endtask
+
+  task automatic check_dropped_range(int axis, int low, int high);
+    bit ok;
+    read_registers(axis[3:0], DROPPED, 1, ok);
+    if (!ok) begin
+      fail($sformatf("axis %0d: DROPPED read failed", axis));
+      return;
+    end
+    if (int'(captured[1][15:0]) < low || int'(captured[1][15:0]) > high)
+      fail($sformatf("axis %0d: DROPPED %0d, expected %0d to %0d", axis, captured[1][15:0], low, high));
+    else
+      $display("axis %0d: DROPPED %0d, expected %0d to %0d", axis, captured[1][15:0], low, high);
+  endtask
+
+  // ----------------------------------------------------------------
+  // End of run
+  // ----------------------------------------------------------------
+
+  task automatic print_figures();
+    real rate;
+    rate = 20.0 * real'(groups_complete) / real'(row_count > 0 ? row_count : 1);
+    if (strobe_to_output_max < 0 || sample_to_strobe_min == (1 << 30))
+      fail("no group gave a latency");
+    $display("strobe to fourth word %0d cycles, newest sample to strobe at least %0d cycles, %0d ages unmatched",
+             strobe_to_output_max, sample_to_strobe_min, unmatched_ages);
+    $display("FIGURE latency_cycles %0d", strobe_to_output_max + sample_to_strobe_min);
+    $display("FIGURE strobe_mhz %0.2f", rate);
+  endtask
+
+  task automatic end_of_run();
+    int deadline;
+    int dropped_before;
+    int waiting;
+    deadline = edge_count + RESPONSE_LIMIT;
+    while ((responses_done < requests_sent || next_row < row_count) && edge_count < deadline)
+      @(negedge clk);
+    if (responses_done < requests_sent)
+      fail($sformatf("%0d responses missing at the end", requests_sent - responses_done));
+    if (next_row < row_count)
+      fail($sformatf("%0d strobes gave no group (first missing sequence %0d at edge %0d)",
+                     row_count - next_row, row_sequence(next_row), row_edge(next_row)));
+
+    dropped_before = 0;
+    for (int row = 0; row < row_count && row < 2048; row++)
+      if (row_dropped[row]) begin
+        waiting = pending_at_edge[row] - dropped_before;
+        if (waiting < FIFO_GROUPS_MIN || waiting > FIFO_GROUPS_MAX)
+          fail($sformatf("strobe %0d dropped with %0d groups waiting", row, waiting));
+        dropped_before++;
+      end
+    for (int axis = 0; axis < 4; axis++) begin
+      if (error_samples[axis] >= 20) begin
+        longint mean;
+        mean = error_sum[axis] / error_samples[axis];
+        if (mean > MEAN_LIMIT || mean < -MEAN_LIMIT)
+          fail($sformatf("axis %0d: mean position error %s fringe beyond the model's", axis, fringes(mean)));
+        $display("axis %0d: %0d positions checked, mean error against the model %s fringe",
+                 axis, checked_words[axis], fringes(mean));
+      end
+      if ((dropped_flag_mask >> axis) & 1)
+        if (dropped_seen[axis] == 0)
+          fail($sformatf("axis %0d: no word carried the dropped flag", axis));
+    end
+    $display("%0d groups, %0d strobes, %0d dropped, %0d requests", groups_complete, row_count, skipped_rows, requests_sent);
+    finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (errors > 0) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+endmodule
