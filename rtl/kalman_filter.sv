@@ -53,6 +53,7 @@ module kalman_filter (
 
   logic signed [39:0] stage2_prediction;
   logic signed [23:0] stage2_innovation;
+  logic               stage2_first;
   logic        [31:0] stage2_instant;
 
   logic signed [39:0] stage3_prediction;
@@ -60,6 +61,7 @@ module kalman_filter (
   logic signed [36:0] stage3_k1_low;
   logic signed [36:0] stage3_k2_high;
   logic signed [36:0] stage3_k2_low;
+  logic               stage3_first;
   logic        [31:0] stage3_instant;
 
   // Pipeline clock gate
@@ -146,7 +148,9 @@ module kalman_filter (
   assign prediction      = prediction_wide[55:16];
   assign innovation_full = innovation_wide[55:16];
 
-  // The first update takes no gains, so its innovation is zero.
+  // The first update takes no gains, so its innovation is zero. The
+  // gain products are still formed from whatever the table holds, so the
+  // state load in cycle 4 bypasses them.
   always_comb begin
     if (stage1_first) begin
       innovation = 24'sd0;
@@ -163,6 +167,7 @@ module kalman_filter (
     if (stage1_valid) begin
       stage2_prediction <= stage1_first ? {{24{stage1_phase[15]}}, stage1_phase[15:0]} : prediction;
       stage2_innovation <= innovation;
+      stage2_first      <= stage1_first;
       stage2_instant    <= stage1_instant;
     end
   end
@@ -184,6 +189,7 @@ module kalman_filter (
       stage3_k1_low     <= stage2_innovation * $signed({1'b0, gain_k1[11:0]});
       stage3_k2_high    <= stage2_innovation * $signed({1'b0, gain_k2[23:12]});
       stage3_k2_low     <= stage2_innovation * $signed({1'b0, gain_k2[11:0]});
+      stage3_first      <= stage2_first;
       stage3_instant    <= stage2_instant;
     end
   end
@@ -233,6 +239,11 @@ module kalman_filter (
       velocity       <= 40'sd0;
       update_instant <= 32'd0;
       loaded         <= 1'b0;
+    end else if (write_state && stage3_first) begin
+      position       <= stage3_prediction;
+      velocity       <= 40'sd0;
+      update_instant <= stage3_instant;
+      loaded         <= 1'b1;
     end else if (write_state) begin
       position       <= position_wide[63:24];
       velocity       <= velocity_saturated;
