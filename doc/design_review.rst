@@ -1,0 +1,217 @@
+.. ==================================================================
+.. design_review.rst           Review findings and their coverage
+.. ==================================================================
+
+==============================
+Libbycreek-PM design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part
+in it and read only the requirements and the plan. A second review of
+the plan added four cases. Each row below gives a failing case that was
+worked through the plan, its severity, the fix now in the specification
+and the RTL, and the testbench run or sign-off run that covers it, with
+its present result. Testbench runs are named by their ``+test`` argument
+(Libbycreek-PM testbench, section 2). Their results are those of the
+compiled simulator. In the four-state simulator every run still fails,
+because the first update of a run multiplies gains that no run loads by
+its zeroed innovation, which leaves the position unknown. That miss
+stands in the testbench's pending list.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A least-squares line through a sine is biased by its curvature.
+       At 20 MHz the worst bias is 0.015 sample for a window of 2,
+       0.11 for 4, 0.35 for 6 and 1.09 for 8, and windows of 6 and 8
+       have no positive slope above 32.1 and 24.0 MHz.
+     - serious
+     - FIT_WINDOW accepts 2 to 4. The result is clamped to the
+       bracketing pair, and a slope that is not positive falls back to
+       the pair. The bound for each window is stated (specification,
+       sections 7.1.7 and 11).
+     - ``test=fit_sweep``, four beats swept over 7.4 to 32.6 MHz
+       against the model. The model's fit-error report.
+     - pass
+   * - R2
+     - Crossing instants kept the sample path's fixed delays, the strobe
+       instant lost only the synchronizer's, and the partitions'
+       timebase copies started late. At 12.6 MHz Doppler each cycle of
+       offset is 0.095 fringe with the sign of the motion, so a stage at
+       rest hides it.
+     - serious
+     - Every instant refers to the converter's sampling edge, each path
+       subtracts its own delay, the strobe instant takes off half a
+       cycle, and each timebase copy is preset at reset release
+       (specification, sections 7.2.1 and 10).
+     - ``test=common_beat``, one beat on the reference and axis 0,
+       swept with constant phase. ``test=doppler``, +12.6 and -12.6 MHz
+       against the model's phase at each strobe.
+     - pass
+   * - R3
+     - After a soft reset the accumulator restarted at zero while the
+       reference count ran on. The first innovation was about
+       -1,000,000 fringes, and the first update was flagged valid.
+     - serious
+     - The first crossing after any reset loads the filter with the
+       phase rounded to within half a fringe and zero velocity, without
+       the gains. Words stay settling for SETTLE_COUNT updates.
+     - ``test=soft_reset``, one axis held and configured in mid-traffic,
+       another pulsed and read in the first cycle after the pulse.
+     - pass
+   * - R4
+     - With scan_en and test_mode registered at the partition pins, the
+       partitions shift one cycle after the top, and a zero shifted into
+       a reset synchronizer or distribution register clears whole
+       chains.
+     - serious
+     - scan_en and test_mode enter the partitions unregistered. In
+       test_mode every flip-flop takes its reset from ``rst_n``.
+     - Scan shift simulation of the stitched top netlist through every
+       chain, with a capture cycle between two loads. The script is
+       written and waits for a final netlist.
+     - not run
+   * - R5
+     - A lost beat was never flagged. The extrapolation interval grew
+       until it wrapped after 2^31 units (62.9 ms). At 5 MHz of Doppler
+       the word then jumped from +314,000 to -314,000 fringes while
+       flagged valid.
+     - serious
+     - After 24 samples without a crossing the sticky lost_crossing bit
+       marks the words invalid, saturates the interval and holds the
+       filter until a soft reset.
+     - ``test=beat_lost``, a 400-cycle gap on axis 2 in mid-traffic,
+       then a soft reset and recovery.
+     - pass
+   * - R6
+     - At 32.6 MHz a noise-delayed detection puts the next crossing
+       3 cycles after the last. The second update read p and v before
+       the first wrote them, leaving p about (1 - K1) fringe short.
+     - serious
+     - An update starts at least four cycles after the last. An early
+       crossing waits in a one-entry holding register, and a second one
+       is dropped and counted in DROPPED.
+     - ``test=early_crossing``, crossings 3 cycles apart on axis 3 at
+       32.6 MHz and a burst on axis 2, with DROPPED and the dropped
+       flag checked against the model.
+     - pass
+   * - R7
+     - All four words of a strobe reach the top in one cycle. Writes to
+       two single-port banks then block the first read, the fourth word
+       leaves 29 to 32 cycles after its sample, and a strobe every
+       6 cycles leaves no slack.
+     - moderate
+     - Group holding registers, a bypass of the empty FIFO to the output
+       register, priority for reads and writes to the idle bank.
+     - ``test=workload``, ``FIGURE latency_cycles`` (at most 32) and
+       ``FIGURE strobe_mhz`` (at least 20). ``test=backpressure``, with
+       ``pos_ready`` low for 1,100 cycles.
+     - pass
+   * - R8
+     - Partition budgets of 4.5 ns outside and 3.0 ns inside filled the
+       7.5 ns period and left nothing for setup, uncertainty or skew
+       between the levels.
+     - moderate
+     - 4.0 ns outside and 2.5 ns inside, with 1.0 ns for the rest. The
+       longest top leg of about 3.7 mm needs about 1.8 ns
+       (specification, sections 14.4 and 14.5).
+     - Flat timing of both levels with extracted parasitics at the slow
+       and fast corners. The script is written and waits for routed
+       levels.
+     - not run
+   * - R9
+     - VDDA on a 20 um TopMetal1 strap to pins on the converter's far
+       side runs about 390 um, with 0.41 ohm, 18.4 mV and 1.54% against
+       the 1.5% limit.
+     - moderate
+     - VDDA and VSS pins on the converter's south edge, and every VDDA
+       strap at least 0.053 times its length and 30 um wide
+       (specification, section 13.2).
+     - Static IR run of the top with 45 mA on VDDA, and the project's
+       own analog-rail figure. The top is not routed yet.
+     - not run
+   * - S1
+     - The reference beat disappears for ten periods while the
+       measurement beats go on. The reference count ends ten fringes
+       short, every axis follows a phase ten fringes off, and all four
+       words stay valid, because only an axis's own beat can set
+       beat-lost.
+     - serious
+     - The top flags the reference lost after 24 samples without a
+       crossing and drives ``ref_lost`` to every axis, which sets the
+       sticky lost_reference bit and marks its words invalid until a
+       soft reset. REFERENCE_STATUS reports it at the top.
+     - ``test=reference_lost``, a 67-sample gap of the reference in
+       mid-traffic, then soft resets of all four axes.
+     - pass
+   * - S2
+     - Two crossings of a 20 MHz beat are lost to an amplitude dip. The
+       gap is 20 samples, under the 24-sample limit, so the count is two
+       fringes short and later words are valid with a fixed error. At
+       32.6 MHz four crossings can be lost the same way.
+     - serious
+     - Once settled, an innovation over half a fringe sets the sticky
+       lost_fringe bit, which marks the words invalid. The 24-sample
+       rule stays for a complete loss.
+     - ``test=dropout``, two crossings lost on axis 1 at 20 MHz and four
+       on axis 3 at 32.6 MHz, then soft resets.
+     - pass
+   * - S3
+     - With ``pos_ready`` low the 512-word capture FIFO fills after 128
+       strobes. A FIFO that keeps part of a group mixes two strobes in
+       every later group and puts words under the wrong axis until
+       reset.
+     - serious
+     - A group is admitted only when all four words fit. Otherwise the
+       whole group is dropped, CAPTURE_STATUS bit 16 is set,
+       DROPPED_GROUPS counts it, the next kept group carries the
+       overflow flag, and its sequence number shows the gap.
+     - ``test=backpressure``, strobes at 20 MHz with ``pos_ready`` low
+       until the FIFO is full. The capture buffer's unit testbench.
+     - pass
+   * - S4
+     - After power-up the gain table holds random data, and an axis that
+       runs at once updates with random gains. Its settling count ends
+       before the table can be loaded over the configuration stream
+       (2,048 cycles at least), so its words become valid and wrong.
+     - serious
+     - After the hardware reset every axis is held in soft reset with
+       CONTROL.run at 0 until a register write starts it, and the
+       settling count starts then.
+     - ``test=hard_reset``, a reset in mid-traffic, with CONTROL read
+       back as 0 and every word flagged settling and not running until
+       the run bit is written again. Every other run checks the same
+       flags before its run bit is set, with the beats present from the
+       first cycle.
+     - pass
+
+2 Checked and found sound
+=========================
+
+The first review also recomputed the items below and found them sound.
+The specification restates their figures.
+
+.. table:: Items found sound
+
+   =====================================================  ===============
+   Item                                                   Specification
+   =====================================================  ===============
+   filter arithmetic and its four-cycle staging           7.2.5
+   SRAM read path, registered at the macro pins           14.6
+   converter setup and hold at the capture registers      14.3
+   SRAM and outline areas at 56%                          12.1
+   gain index range, 1 to 224 over the beat range         6
+   timestamp buffer bypass on the same entry              7.2.9
+   wrap of the 32-bit instants and the 48-bit timebase    10
+   =====================================================  ===============
