@@ -36,7 +36,7 @@ function.
    ===============  =======  ===============================================================
    Parameter        Default  Meaning
    ===============  =======  ===============================================================
-   ``FIT_WINDOW``   4        samples in the line fit, 2, 3 or 4
+   ``FIT_WINDOW``   2        samples in the line fit, 2, 3 or 4
    ``INPUT_DELAY``  2        edges from the converter's sampling edge of a sample to the edge
                              at which the channel's trim register loads it
    ===============  =======  ===============================================================

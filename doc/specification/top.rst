@@ -45,18 +45,18 @@ these registers is cleared asynchronously by ``rst_n`` itself.
 
 .. table:: Reset release in edges from R0
 
-   ============================================================  =========
-   Event                                                         Edge
-   ============================================================  =========
-   top registers leave reset (``u_timebase``, decoder, capture)  after R1
-   ``timebase`` loads 1, and k - 1 at edge Rk                    R2
-   ``sample_valid`` rises, ``cfg_ready`` first rises             after R2
-   partition ``rst_n`` pins rise                                 after R2
-   partition retiming register releases, ``timebase`` loads 2   R3
-   strobe synchronizer first samples ``strobe``                  R3
-   earliest first high sample of a strobe that is taken          R4
-   ``strobe_valid`` of that strobe                               after R6
-   ============================================================  =========
+   ==============================================================  =========
+   Event                                                           Edge
+   ==============================================================  =========
+   top registers leave reset (``u_timebase``, decoder, capture)    after R1
+   ``timebase`` loads 1, and k - 1 at edge Rk                      R2
+   ``sample_valid`` rises, ``cfg_ready`` first rises               after R2
+   partition ``rst_n`` pins rise                                   after R2
+   partition retiming register releases, ``timebase`` loads 2      R3
+   strobe synchronizer first samples ``strobe``                    R3
+   earliest first high sample of a strobe that is taken            R4
+   ``strobe_valid`` of that strobe                                 after R6
+   ==============================================================  =========
 
 A partition that releases its own reset through one retiming register
 first counts at R4, when the top's timebase loads 3. Its 24-bit copy
@@ -313,18 +313,18 @@ The top's share of the fixed delays is listed below.
 
 .. table:: Top-level path offsets
 
-   ==================================================  ========================
-   Path                                                Offset
-   ==================================================  ========================
-   sampling edge to ``converter_sample``               3 edges
-   sampling edge to a partition's pin register         4 edges
-   sampling edge to ``u_reference``'s input register   4 edges (INPUT_DELAY)
-   ``crossing_valid`` to ``ref_valid``                 1 edge
+   ===================================================  ========================
+   Path                                                 Offset
+   ===================================================  ========================
+   sampling edge to ``converter_sample``                3 edges
+   sampling edge to a partition's pin register          4 edges
+   sampling edge to ``u_reference``'s input register    4 edges (INPUT_DELAY)
+   ``crossing_valid`` to ``ref_valid``                  1 edge
    first high sample of ``strobe`` to ``strobe_valid``  2 edges
-   strobe instant                                      256 x T(E1) - 128
-   ``word_valid`` to the first word on ``pos_data``    2 edges
-   first to fourth word of a group                     3 edges
-   ==================================================  ========================
+   strobe instant                                       256 x T(E1) - 128
+   ``word_valid`` to the first word on ``pos_data``     2 edges
+   first to fourth word of a group                      3 edges
+   ===================================================  ========================
 
 7.3.9 Unit tests
 ~~~~~~~~~~~~~~~~
@@ -337,21 +337,21 @@ expected value in its vectors was altered.
 
 .. table:: Unit benches
 
-   ===================  ====================================  ============================================
-   Bench                Design                                Content
-   ===================  ====================================  ============================================
-   ``decoder_tb``       ``config_decoder``, ``top_registers``  209 packets (583 words), every status, random
-                                                              stalls on both streams and on ``reg_ready``,
-                                                              response words compared in order
-   ``capture_tb``       ``capture_buffer``, both banks        2,516 cycles compared cycle by cycle: bypass,
-                                                              4-cycle strobes, fill, 39 drops, the two-word
-                                                              case above, drain under random ``pos_ready``
-   ``reference_tb``     ``reference_accumulator``             1,534 cycles: 7.4 to 32.6 MHz, losses, start-up
-                                                              without a reference, saturation
-   ``reset_tb``         ``reset_synchronizer``, ``timebase``,  1,343 edges over five resets: release edges,
-                        ``strobe_synchronizer``               timebase, strobes at R3 and R4, wrap of the
-                                                              sequence, ``test_mode``
-   ===================  ====================================  ============================================
+   ===================  ======================================  ============================================
+   Bench                Design                                  Content
+   ===================  ======================================  ============================================
+   ``decoder_tb``       ``config_decoder``, ``top_registers``   209 packets (583 words), every status, random
+                                                                stalls on both streams and on ``reg_ready``,
+                                                                response words compared in order
+   ``capture_tb``       ``capture_buffer``, both banks          2,516 cycles compared cycle by cycle: bypass,
+                                                                4-cycle strobes, fill, 39 drops, the two-word
+                                                                case above, drain under random ``pos_ready``
+   ``reference_tb``     ``reference_accumulator``               1,534 cycles: 7.4 to 32.6 MHz, losses, start-up
+                                                                without a reference, saturation
+   ``reset_tb``         ``reset_synchronizer``, ``timebase``,   1,343 edges over five resets: release edges,
+                        ``strobe_synchronizer``                 timebase, strobes at R3 and R4, wrap of the
+                                                                sequence, ``test_mode``
+   ===================  ======================================  ============================================
 
 The carry between the two halves of the timebase was checked once, in
 a separate run of 50 million cycles against a plain counter. The benches
