@@ -83,10 +83,9 @@ set_false_path -hold -from [get_ports strobe]
 
 # In test mode the reset pin clears every register directly and is
 # never released during a shift, so its removal check is void. The
-# bound holds the whole reset tree, partitions included, to one
-# functional period, which functional mode already asks of the same
-# tree behind the synchronizer.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+# bound holds the whole reset tree, the pin's path into the four
+# partitions included, to half the 40 ns shift period.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------
