@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------
+# checks.mk                   Tool command lines of the own checks
+# ------------------------------------------------------------------
+# Included by the checks.mk at the root, which calls only the
+# variables and rules below.
+
+CHECK_THREADS ?= 4
+
+# Flat timing and the clock report run in the layout tool's timer,
+# which reads OpenROAD's commands.
+CHECK_TIMER ?= $(or $(PNR_EXE),laypnr) -exit -no_init -threads $(CHECK_THREADS)
+
+# The four-state run of the top after reset
+CHECK_SIMULATOR ?= $(or $(SIM_EXE),poppy) sim --top xcheck_tb --seed 1
+
+# Placement estimate of a level's parasitics, written as one SPEF per
+# corner (NAME_slow.spef and NAME_fast.spef).
+# $(call placed_parasitics,ODB,SPEF,SLOW_LIBS,FAST_LIBS,LOG)
+define placed_parasitics
+	mkdir -p $(dir $(2))
+	CORNERS='slow fast' SLOW_LIB_FILES='$(3)' FAST_LIB_FILES='$(4)' \
+	PLACED_ODB=$(1) PLACED_SPEF=$(2) PLATFORM_DIR=$(STDCELL_DIR) \
+	$(CHECK_TIMER) scripts/placed_parasitics.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+endef
