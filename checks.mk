@@ -1,0 +1,208 @@
+# ------------------------------------------------------------------
+# checks.mk                   Own checks beside the sign-off command
+# ------------------------------------------------------------------
+# Included by the Makefile after tools/flow.mk. Every check exits 1 on
+# a miss and 2 when it cannot run. CHECK_STAGE=placed runs the same
+# checks on the placed levels, with placement estimates for SPEF.
+
+include tools/checks.mk
+
+CHECK_DIR   ?= $(BUILD)/checks
+CHECK_STAGE ?= routed
+SIGNOFF_DIR ?= $(BUILD)/signoff
+PARTITIONS   = u_axis0 u_axis1 u_axis2 u_axis3
+
+CHECK_TARGETS += check-flat-timing check-clocks check-scan check-xcheck check-ir
+
+.PHONY: checks check-bad check-flat-timing check-clocks check-scan check-scan-axis \
+        check-scan-phase_meter check-xcheck check-ir check-ir-analog check-ir-digital \
+        check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad
+
+checks: check-flat-timing check-clocks check-scan check-xcheck check-ir
+
+# ------------------------------------------------------------------
+# Views of both levels
+# ------------------------------------------------------------------
+CHECK_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+CHECK_LEFS  = $(STDCELL_DIR)/lef/sg13g2_tech.lef $(STDCELL_DIR)/lef/sg13g2_stdcell.lef \
+              $(foreach m,$(CHECK_SRAMS),$(SRAM_DIR)/lef/$(m).lef) views/beat_converter.lef
+
+CHECK_LIBS_slow = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach m,$(CHECK_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                  views/beat_converter_slow.lib
+CHECK_LIBS_fast = $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(CHECK_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                  views/beat_converter_fast.lib
+
+# Sign-off's corner names
+CHECK_CORNER_slow = slow_1p08V_125C
+CHECK_CORNER_fast = fast_1p32V_m40C
+
+# ------------------------------------------------------------------
+# Inputs by stage
+# ------------------------------------------------------------------
+# Routed timing reads the netlist and the per-corner extraction that
+# sign-off wrote for each level, so that names and parasitics agree.
+placed_stage   = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place
+placed_netlist = $(call placed_stage,$(1)).v
+placed_spef    = $(CHECK_DIR)/placed/$(1)_$(2).spef
+routed_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
+routed_spef    = $(SIGNOFF_DIR)/$(1)/parasitics/$(CHECK_CORNER_$(2)).spef
+
+ifeq ($(CHECK_STAGE),placed)
+CHECK_NETLIST    = $(call placed_netlist,$(1))
+CHECK_SCAN_V     = $(call placed_netlist,$(1))
+CHECK_SPEF       = $(call placed_spef,$(1),$(2))
+CHECK_TOP_DEF    = $(call placed_stage,phase_meter).def
+CHECK_TREE       = --placed
+CHECK_TREE_BUILT = 0
+CHECK_INPUTS     = $(CHECK_DIR)/placed/axis.done $(CHECK_DIR)/placed/phase_meter.done
+else
+CHECK_NETLIST    = $(call routed_netlist,$(1))
+CHECK_SCAN_V     = $(BUILD)/$(1)/final/$(1).v
+CHECK_SPEF       = $(call routed_spef,$(1),$(2))
+CHECK_TOP_DEF    = $(BUILD)/phase_meter/final/phase_meter.def
+CHECK_TREE       =
+CHECK_TREE_BUILT = 1
+CHECK_INPUTS     =
+endif
+
+$(CHECK_DIR)/placed/axis.done: $(call placed_stage,axis).odb
+$(CHECK_DIR)/placed/phase_meter.done: $(call placed_stage,phase_meter).odb
+$(CHECK_DIR)/placed/axis.done $(CHECK_DIR)/placed/phase_meter.done:
+	$(call placed_parasitics,$<,$(@:.done=.spef),\
+	  $(CHECK_LIBS_slow) $(wildcard $(AXIS_VIEWS)/axis_slow.lib),\
+	  $(CHECK_LIBS_fast) $(wildcard $(AXIS_VIEWS)/axis_fast.lib),$(@:.done=.log))
+	touch $@
+
+# Runs a check, keeps its output beside it and passes on its status.
+# $(call check_run,NAME,COMMAND)
+define check_run
+	mkdir -p $(CHECK_DIR)
+	$(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; cat $(CHECK_DIR)/$(1).log; exit $$status
+endef
+
+# Runs a check on a bad input and passes only on a miss (exit 1); a
+# check that cannot run (exit 2) fails here too.
+# $(call check_miss,NAME,COMMAND)
+define check_miss
+	mkdir -p $(CHECK_DIR)/bad
+	$(2) > $(CHECK_DIR)/bad/$(1).log 2>&1; status=$$?; tail -4 $(CHECK_DIR)/bad/$(1).log; \
+	  echo "$(1): exit $$status"; test $$status -eq 1
+endef
+
+# ------------------------------------------------------------------
+# Flat timing across both levels
+# ------------------------------------------------------------------
+flat_timing = $(PYTHON) scripts/flat_timing.py --timer '$(CHECK_TIMER)' $(CHECK_TREE) \
+  --top phase_meter --partitions $(PARTITIONS) \
+  --netlist $(call CHECK_NETLIST,axis) --netlist $(call CHECK_NETLIST,phase_meter) \
+  $(addprefix --lef ,$(CHECK_LEFS)) \
+  $(foreach c,slow fast,$(addprefix --lib $(c)=,$(CHECK_LIBS_$(c))) \
+    --top-spef $(c)=$(call CHECK_SPEF,phase_meter,$(c)) --partition-spef $(c)=$(call CHECK_SPEF,axis,$(c)))
+
+check-flat-timing: $(CHECK_INPUTS)
+	$(call check_run,flat_timing,$(flat_timing) --out $(CHECK_DIR)/flat_timing \
+	  --sdc func=constraints/phase_meter.func.sdc --sdc shift=constraints/phase_meter.shift.sdc)
+
+check-flat-timing-bad: $(CHECK_INPUTS)
+	$(call check_miss,flat_timing,$(flat_timing) --out $(CHECK_DIR)/bad/flat_timing \
+	  --sdc func=tests/cases/checks/flat_timing_tight.sdc)
+
+# ------------------------------------------------------------------
+# Clock skew and insertion delay across both levels
+# ------------------------------------------------------------------
+# $(call clock_report,CORNER,TREE_BUILT,NETLIST,SPEF)
+clock_report = FLAT_CORNER=$(1) FLAT_LEFS='$(CHECK_LEFS)' FLAT_LIBS='$(CHECK_LIBS_$(1))' \
+  FLAT_NETLISTS='$(call $(3),axis) $(call $(3),phase_meter)' FLAT_TOP=phase_meter \
+  FLAT_TOP_SPEF=$(call $(4),phase_meter,$(1)) FLAT_PARTITION_SPEF=$(call $(4),axis,$(1)) \
+  FLAT_PARTITIONS='$(PARTITIONS)' FLAT_CLOCK_TREE=$(2) FLAT_SDC=constraints/phase_meter.func.sdc \
+  timeout 900 $(CHECK_TIMER) scripts/clock_report.tcl
+
+# Both corners run, and a miss at either fails the target.
+check-clocks: $(CHECK_INPUTS)
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	$(clock_report_slow) > $(CHECK_DIR)/clocks_slow.log 2>&1 || status=1; \
+	$(clock_report_fast) > $(CHECK_DIR)/clocks_fast.log 2>&1 || status=1; \
+	for corner in slow fast; do echo "corner $$corner"; grep '^CLOCK' $(CHECK_DIR)/clocks_$$corner.log \
+	  || tail -5 $(CHECK_DIR)/clocks_$$corner.log; done; \
+	exit $$status
+
+clock_report_slow = $(call clock_report,slow,$(CHECK_TREE_BUILT),CHECK_NETLIST,CHECK_SPEF)
+clock_report_fast = $(call clock_report,fast,$(CHECK_TREE_BUILT),CHECK_NETLIST,CHECK_SPEF)
+
+# A placed design has no tree, so its clock timed as propagated is the
+# bad input.
+check-clocks-bad: $(CHECK_DIR)/placed/axis.done $(CHECK_DIR)/placed/phase_meter.done
+	$(call check_miss,clocks,$(call clock_report,slow,1,placed_netlist,placed_spef))
+	grep -q '^CLOCK REPORT FAIL' $(CHECK_DIR)/bad/clocks.log
+
+# ------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------
+CHECK_CELL_LIB = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECK_MACRO_LIBS = $(foreach m,$(CHECK_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                   views/beat_converter_slow.lib
+
+scan_shift = $(PYTHON) scripts/scan_shift.py --cell-lib $(CHECK_CELL_LIB) \
+  $(addprefix --macro-lib ,$(CHECK_MACRO_LIBS))
+
+check-scan: check-scan-axis check-scan-phase_meter
+
+check-scan-axis: $(CHECK_INPUTS)
+	$(call check_run,scan_axis,$(scan_shift) --top axis --netlist $(call CHECK_SCAN_V,axis) \
+	  --out $(CHECK_DIR)/scan_axis)
+
+check-scan-phase_meter: $(CHECK_INPUTS)
+	$(call check_run,scan_phase_meter,$(scan_shift) --top phase_meter \
+	  --netlist $(call CHECK_SCAN_V,axis) --netlist $(call CHECK_SCAN_V,phase_meter) \
+	  --out $(CHECK_DIR)/scan_phase_meter)
+
+# A cut scan input, a scan enable tied low, and test_mode held low
+# while shifting, which lets the partition's reset register clear it.
+check-scan-bad: $(CHECK_INPUTS)
+	$(call check_miss,scan_cut,$(scan_shift) --top axis --netlist $(call CHECK_SCAN_V,axis) \
+	  --fault tests/cases/checks/scan_cut_scd.txt --out $(CHECK_DIR)/bad/scan_cut)
+	$(call check_miss,scan_sce,$(scan_shift) --top axis --netlist $(call CHECK_SCAN_V,axis) \
+	  --fault tests/cases/checks/scan_tied_sce.txt --out $(CHECK_DIR)/bad/scan_sce)
+	$(call check_miss,scan_test_mode,$(scan_shift) --top axis --netlist $(call CHECK_SCAN_V,axis) \
+	  --plusargs tests/cases/checks/scan_no_test_mode.args --out $(CHECK_DIR)/bad/scan_test_mode)
+
+# ------------------------------------------------------------------
+# Four-state run after reset
+# ------------------------------------------------------------------
+check-xcheck:
+	$(call check_run,xcheck,$(PYTHON) scripts/xcheck.py --simulator '$(CHECK_SIMULATOR)' \
+	  --out $(CHECK_DIR)/xcheck)
+
+check-xcheck-bad:
+	$(call check_miss,xcheck,$(PYTHON) scripts/xcheck.py --simulator '$(CHECK_SIMULATOR)' \
+	  --plusargs tests/cases/checks/xcheck_reset_unknown.args --out $(CHECK_DIR)/bad/xcheck)
+
+# ------------------------------------------------------------------
+# Static drop of the analog and digital rails
+# ------------------------------------------------------------------
+ir_analog = $(PYTHON) scripts/ir_drop.py analog --tech-lef $(STDCELL_DIR)/lef/sg13g2_tech.lef \
+  --macro-lef views/beat_converter.lef
+
+check-ir: check-ir-analog check-ir-digital
+
+check-ir-analog: $(CHECK_INPUTS)
+	$(call check_run,ir_analog,$(ir_analog) --def $(CHECK_TOP_DEF))
+
+check-ir-digital:
+	$(call check_run,ir_digital,$(PYTHON) scripts/ir_drop.py digital \
+	  --report axis=$(SIGNOFF_DIR)/axis/report.json --report phase_meter=$(SIGNOFF_DIR)/phase_meter/report.json)
+
+check-ir-bad:
+	$(call check_miss,ir_analog,$(ir_analog) --def tests/cases/checks/ir_analog_narrow.def)
+	$(call check_miss,ir_digital,$(PYTHON) scripts/ir_drop.py digital \
+	  --report axis=tests/cases/checks/ir_axis_report.json \
+	  --report phase_meter=tests/cases/checks/ir_top_report.json)
+
+# ------------------------------------------------------------------
+# Every check on a bad input
+# ------------------------------------------------------------------
+check-bad: check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad

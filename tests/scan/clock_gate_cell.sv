@@ -1,0 +1,22 @@
+// ------------------------------------------------------------------
+// clock_gate_cell.sv          Zero-delay model of sg13g2_slgcp_1
+// ------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
