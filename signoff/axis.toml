@@ -30,6 +30,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The top's memory and converter, needed by the top's bench, in which
+# the partition is tested where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[macro]]
 name  = "beat_converter"
 model = ["tb/beat_stimulus_pkg.sv", "tb/beat_converter_model.sv"]
