@@ -41,30 +41,22 @@ endef
 # ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
-# The flow's own synthesis stage is skipped: its netlist and SDC are
-# copied in and named with -o, or make would rebuild them. Since -o
-# also hides a new netlist from the stages after it, those stages are
-# cleared first; the flow does not see changes to the hook scripts
-# either.
-# $(call layout,LEVEL,TARGETS)
+# The flow's stages are run by their do- targets, which check no
+# dates: the Makefile decides what is out of date from content stamps,
+# and the flow's own make would miss changed hook scripts anyway.
+# $(call layout,LEVEL,TARGETS,VARIABLES,LOG)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
 define layout
-	rm -f $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_synth.*
-	$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) clean_floorplan clean_place
-	$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-	  -o $(CURDIR)/$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
-	  -o $(CURDIR)/$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc \
-	  -o $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
-	  -o $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc \
-	  $(2)
+	$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) $(3) $(2) > $(4) 2>&1 \
+	  || { tail -40 $(4); exit 1; }
 endef
 
 # A layout tool session on a saved stage.
 # $(call pnr_script,LEVEL,SCRIPT,LOG,VARIABLES)
 define pnr_script
-	$(4) DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base \
+	DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base $(4) \
 	$(PNR_EXE) -exit -no_init -threads $(THREADS) $(2) > $(3) 2>&1 \
 	  || { tail -30 $(3); exit 1; }
 endef
@@ -83,10 +75,11 @@ define stage_checks
 endef
 
 # Slack, area and worst paths of a saved stage, at both corners.
-# $(call stage_report,LEVEL,STAGE,SDC)
+# $(call stage_report,LEVEL,STAGE,SDC,VARIANT)
 define stage_report
 	$(call pnr_script,$(1),flow/common/report_timing.tcl,$(BUILD)/$(1)/timing_$(2).log,\
 	  STAGE=$(2) LEVEL_SDC=$(3) PLATFORM_DIR=$(STDCELL_DIR) \
+	  RESULTS_DIR=$(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(4),base) \
 	  CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS_$(1))' FAST_LIB_FILES='$(FAST_LIBS_$(1))')
 	@grep FIGURE $(BUILD)/$(1)/timing_$(2).log
 
