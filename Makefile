@@ -15,31 +15,83 @@ SRAM_TOP  = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 sram_libs = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_$(2).lib)
 sram_lefs = $(foreach m,$(1),$(SRAM_DIR)/lef/$(m).lef)
+results   = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(2),base)
 
-AXIS_RESULTS = $(BUILD)/axis/results/ihp-sg13g2/axis/base
-TOP_RESULTS  = $(BUILD)/phase_meter/results/ihp-sg13g2/phase_meter/base
-ABSTRACT     = $(BUILD)/axis/abstract
+AXIS_VIEWS    = $(BUILD)/axis/handoff
+CONVERTER_GDS = $(BUILD)/converter/beat_converter.gds
+HANDOFF       = $(BUILD)/handoff
 
-SLOW_LIBS_axis = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                 $(call sram_libs,$(SRAM_AXIS),slow_1p08V_125C)
-FAST_LIBS_axis = $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                 $(call sram_libs,$(SRAM_AXIS),fast_1p32V_m55C)
+CELL_LIB_slow = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ  = $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast = $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ  = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
 
-SLOW_LIBS_phase_meter = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(call sram_libs,$(SRAM_TOP),slow_1p08V_125C) \
-                        views/beat_converter_slow.lib $(ABSTRACT)/axis_slow.lib
-FAST_LIBS_phase_meter = $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(call sram_libs,$(SRAM_TOP),fast_1p32V_m55C) \
-                        views/beat_converter_fast.lib $(ABSTRACT)/axis_fast.lib
+# Timing views of each level by corner
+corner_libs_axis        = $(CELL_LIB_$(1)) $(call sram_libs,$(SRAM_AXIS),$(SRAM_CORNER_$(1)))
+corner_libs_phase_meter = $(CELL_LIB_$(1)) $(call sram_libs,$(SRAM_TOP),$(SRAM_CORNER_$(1))) \
+                          views/beat_converter_$(1).lib $(AXIS_VIEWS)/axis_$(1).lib
+
+SLOW_LIBS_axis        = $(call corner_libs_axis,slow)
+FAST_LIBS_axis        = $(call corner_libs_axis,fast)
+SLOW_LIBS_phase_meter = $(call corner_libs_phase_meter,slow)
+FAST_LIBS_phase_meter = $(call corner_libs_phase_meter,fast)
 
 CELL_LEFS  = $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
 AXIS_LEFS  = $(CELL_LEFS) $(call sram_lefs,$(SRAM_AXIS))
-TOP_LEFS   = $(CELL_LEFS) $(call sram_lefs,$(SRAM_TOP)) views/beat_converter.lef $(ABSTRACT)/axis.lef
+TOP_LEFS   = $(CELL_LEFS) $(call sram_lefs,$(SRAM_TOP)) views/beat_converter.lef $(AXIS_VIEWS)/axis.lef
+LEFS_axis        = $(AXIS_LEFS)
+LEFS_phase_meter = $(TOP_LEFS)
 
-.PHONY: all synth place abstract pictures ci-flow ci-checks ci-checks-bad \
-        check-floorplan check-floorplan-bad clean $(foreach l,$(LEVELS),synth-$(l) place-$(l))
+# Passed to every layout run of the top
+LAYOUT_VARIABLES = AXIS_VIEWS=$(AXIS_VIEWS) CONVERTER_GDS=$(CONVERTER_GDS)
 
-all: place
+.PHONY: all synth place cts route final views signoff pictures clean ci \
+        ci-flow ci-checks ci-checks-bad check-floorplan check-floorplan-bad \
+        $(foreach l,$(LEVELS),synth-$(l) place-$(l) cts-$(l) route-$(l) final-$(l))
+
+all: final
+
+# Stage markers are kept, never removed as intermediates
+.SECONDARY:
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+# Each stage depends on a stamp that holds the checksums of its source
+# files. The stamp is rewritten only when a checksum differs, so a new
+# checkout or a touched file starts no work and an edited one does.
+# $(call stamp,NAME,FILES)
+STAMPS = $(BUILD)/stamps
+stamp = $(shell mkdir -p $(STAMPS) && cd $(CURDIR) && sha1sum $(sort $(2)) > $(STAMPS)/$(1).new \
+          && { cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } \
+          ; rm -f $(STAMPS)/$(1).new; echo $(STAMPS)/$(1))
+
+FLOW_COMMON = flow/common/settings.mk tools/flow.mk
+
+SYNTH_STAMP_axis        := $(call stamp,synth-axis,$(RTL_FILES) constraints/axis.func.sdc tools/synth.tcl)
+SYNTH_STAMP_phase_meter := $(call stamp,synth-phase_meter,$(RTL_FILES) constraints/phase_meter.func.sdc \
+                             tools/synth.tcl views/beat_converter_slow.lib views/beat_converter.lef)
+
+PLACE_STAMP_axis := $(call stamp,place-axis,$(FLOW_COMMON) flow/axis/config.mk flow/axis/flow.sdc \
+                      constraints/axis.func.sdc flow/axis/floorplan.tcl flow/axis/pins.tcl flow/axis/pdn.tcl \
+                      flow/common/tracks.tcl flow/common/scan_replace.tcl flow/common/scan_stitch.tcl \
+                      flow/common/write_def.tcl flow/common/report_timing.tcl)
+PLACE_STAMP_phase_meter := $(call stamp,place-phase_meter,$(FLOW_COMMON) flow/phase_meter/config.mk \
+                      flow/phase_meter/flow.sdc constraints/phase_meter.func.sdc flow/phase_meter/floorplan.tcl \
+                      flow/phase_meter/pins.tcl flow/phase_meter/pdn.tcl flow/phase_meter/supplies.tcl \
+                      flow/phase_meter/rows.tcl \
+                      flow/common/tracks.tcl flow/common/scan_replace.tcl flow/common/scan_stitch.tcl \
+                      flow/common/write_def.tcl flow/common/report_timing.tcl \
+                      views/beat_converter.lef views/beat_converter_slow.lib views/beat_converter_fast.lib)
+
+CTS_STAMP   := $(call stamp,cts,flow/common/clock_tree.tcl)
+ROUTE_STAMP := $(call stamp,route,flow/common/fastroute.tcl flow/phase_meter/antenna.tcl)
+FINAL_STAMP := $(call stamp,final,flow/common/eco.tcl flow/axis/eco.tcl flow/phase_meter/eco.tcl)
+VIEWS_STAMP := $(call stamp,views,flow/common/abstract.tcl constraints/axis.func.sdc \
+                 constraints/phase_meter.func.sdc)
+CONVERTER_STAMP := $(call stamp,converter,views/make_converter_gds.py views/beat_converter.lef)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -49,93 +101,170 @@ synth: synth-axis synth-phase_meter
 synth-axis: $(BUILD)/axis/synth/axis.v
 synth-phase_meter: $(BUILD)/phase_meter/synth/phase_meter.v
 
-$(BUILD)/axis/synth/axis.v: $(RTL_FILES) constraints/axis.func.sdc tools/synth.tcl
+$(BUILD)/axis/synth/axis.v: $(SYNTH_STAMP_axis)
 	$(call synthesize,axis,$(RTL_FILES),constraints/axis.func.sdc,\
 	  $(call sram_libs,$(SRAM_AXIS),slow_1p08V_125C),$(call sram_lefs,$(SRAM_AXIS)),,$(@D))
 
 # The partition is a hardened block at the top: synthesis reads its
-# placed timing view, or leaves it as a box before one exists.
-$(BUILD)/phase_meter/synth/phase_meter.v: $(RTL_FILES) constraints/phase_meter.func.sdc \
-    tools/synth.tcl views/beat_converter_slow.lib
+# routed timing view.
+$(BUILD)/phase_meter/synth/phase_meter.v: $(SYNTH_STAMP_phase_meter) $(AXIS_VIEWS)/axis.lef
 	$(call synthesize,phase_meter,$(RTL_FILES),constraints/phase_meter.func.sdc,\
-	  $(call sram_libs,$(SRAM_TOP),slow_1p08V_125C) views/beat_converter_slow.lib \
-	  $(wildcard $(ABSTRACT)/axis_slow.lib),\
-	  $(call sram_lefs,$(SRAM_TOP)) views/beat_converter.lef $(wildcard $(ABSTRACT)/axis.lef),\
+	  $(call sram_libs,$(SRAM_TOP),slow_1p08V_125C) views/beat_converter_slow.lib $(AXIS_VIEWS)/axis_slow.lib,\
+	  $(call sram_lefs,$(SRAM_TOP)) views/beat_converter.lef $(AXIS_VIEWS)/axis.lef,\
 	  axis,$(@D))
 
 # ------------------------------------------------------------------
-# Layout through detailed placement
+# Layout stages
 # ------------------------------------------------------------------
-place: place-axis place-phase_meter
+# Each stage leaves a marker beside its level's results. Floorplan,
+# grid, scan swap, placement and chain stitching come first, then the
+# tree with repair against the budgets that follow it, global routing
+# with antenna repair, detailed routing with fill cells, and last the
+# ECO on the routed database with the final report and the GDS.
+place: $(foreach l,$(LEVELS),place-$(l))
+cts:   $(foreach l,$(LEVELS),cts-$(l))
+route: $(foreach l,$(LEVELS),route-$(l))
+final: $(foreach l,$(LEVELS),final-$(l))
 
-$(AXIS_RESULTS)/1_2_yosys.v: $(BUILD)/axis/synth/axis.v flow/axis/flow.sdc
+$(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/place.done))
+$(foreach l,$(LEVELS),$(eval cts-$(l): $(BUILD)/$(l)/cts.done))
+$(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/route.done))
+$(foreach l,$(LEVELS),$(eval final-$(l): $(BUILD)/$(l)/final.done))
+
+$(BUILD)/axis/place.done: $(BUILD)/axis/synth/axis.v $(PLACE_STAMP_axis)
+$(BUILD)/phase_meter/place.done: $(BUILD)/phase_meter/synth/phase_meter.v $(PLACE_STAMP_phase_meter) \
+    $(AXIS_VIEWS)/axis.lef $(CONVERTER_GDS)
+
+$(BUILD)/%/place.done:
+	mkdir -p $(call results,$*)
+	cp $(BUILD)/$*/synth/$*.v $(call results,$*)/1_2_yosys.v
+	cp flow/$*/flow.sdc $(call results,$*)/1_2_yosys.sdc
+	$(call layout,$*,do-1_synth do-floorplan do-place,$(LAYOUT_VARIABLES),$(BUILD)/$*/place_make.log)
+	$(call pnr_script,$*,flow/common/write_def.tcl,$(BUILD)/$*/write_def.log,STAGE=3_place)
+	$(call stage_report,$*,3_place,flow/$*/flow.sdc)
+	touch $@
+
+$(BUILD)/%/cts.done: $(BUILD)/%/place.done $(CTS_STAMP)
+	$(call layout,$*,do-cts,$(LAYOUT_VARIABLES),$(BUILD)/$*/cts_make.log)
+	$(call stage_report,$*,4_cts,$(call results,$*)/4_cts.sdc)
+	touch $@
+
+$(BUILD)/%/grt.done: $(BUILD)/%/cts.done $(ROUTE_STAMP)
+	$(call layout,$*,do-grt,$(LAYOUT_VARIABLES),$(BUILD)/$*/grt_make.log)
+	$(call stage_report,$*,5_1_grt,$(call results,$*)/5_1_grt.sdc)
+	touch $@
+
+$(BUILD)/%/route.done: $(BUILD)/%/grt.done
+	$(call layout,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(LAYOUT_VARIABLES),\
+	  $(BUILD)/$*/route_make.log)
+	$(call stage_report,$*,5_route,$(call results,$*)/5_route.sdc)
+	touch $@
+
+# The ECO reads the routed base run and writes the first stage of the
+# final report in a variant of its own; its result is what sign-off
+# reads, at fixed paths under final/.
+$(BUILD)/%/final.done: $(BUILD)/%/route.done $(FINAL_STAMP)
+	rm -f $(call results,$*,eco)/6_1_fill.odb
+	$(call layout,$*,run,$(LAYOUT_VARIABLES) FLOW_VARIANT=eco RUN_SCRIPT=flow/$*/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=../base/5_route,$(BUILD)/$*/eco_make.log)
+	test -f $(call results,$*,eco)/6_1_fill.odb || { tail -40 $(BUILD)/$*/eco_make.log; exit 1; }
+	@grep FIGURE $(BUILD)/$*/eco_make.log
+	$(call layout,$*,do-6_report do-gds,$(LAYOUT_VARIABLES) FLOW_VARIANT=eco,$(BUILD)/$*/final_make.log)
+	mkdir -p $(BUILD)/$*/final
+	cp $(call results,$*,eco)/6_final.odb  $(BUILD)/$*/final/$*.odb
+	cp $(call results,$*,eco)/6_final.def  $(BUILD)/$*/final/$*.def
+	cp $(call results,$*,eco)/6_final.v    $(BUILD)/$*/final/$*.v
+	cp $(call results,$*,eco)/6_final.spef $(BUILD)/$*/final/$*.spef
+	cp $(call results,$*,eco)/6_final.gds  $(BUILD)/$*/final/$*.gds
+	cp $(call results,$*,eco)/6_1_fill.sdc $(BUILD)/$*/final/$*.sdc
+	$(call stage_report,$*,6_final,$(call results,$*,eco)/6_1_fill.sdc,eco)
+	touch $@
+
+# ------------------------------------------------------------------
+# Converter GDS stub
+# ------------------------------------------------------------------
+$(CONVERTER_GDS): $(CONVERTER_STAMP)
+	$(PYTHON) views/make_converter_gds.py $(@D)
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own, from
+# the func SDC without its driving cells.
+$(BUILD)/%/handoff/views.done: $(BUILD)/%/final.done $(VIEWS_STAMP)
 	mkdir -p $(@D)
-	cp $< $@
-	cp flow/axis/flow.sdc $(AXIS_RESULTS)/1_2_yosys.sdc
+	sed '/set_driving_cell/d' constraints/$*.func.sdc > $(@D)/$*.abstract.sdc
+	$(foreach c,slow typ fast,$(call abstract_view,$*,$(c),$(@D)))
+	cp $(BUILD)/$*/final/$*.gds $(@D)/$*.gds
+	touch $@
 
-$(TOP_RESULTS)/1_2_yosys.v: $(BUILD)/phase_meter/synth/phase_meter.v flow/phase_meter/flow.sdc
-	mkdir -p $(@D)
-	cp $< $@
-	cp flow/phase_meter/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+abstract_view = $(call pnr_script,$(1),flow/common/abstract.tcl,$(3)/$(2).log,\
+  ABSTRACT_CORNER=$(2) ABSTRACT_DIR=$(3) ABSTRACT_SDC=$(3)/$(1).abstract.sdc \
+  ABSTRACT_ODB=$(BUILD)/$(1)/final/$(1).odb ABSTRACT_LIBS='$(call corner_libs_$(1),$(2))' \
+  PLATFORM_DIR=$(STDCELL_DIR))$(newline)
 
-place-axis: $(AXIS_RESULTS)/1_2_yosys.v
-	$(call layout,axis,place)
-	$(call pnr_script,axis,flow/common/write_def.tcl,$(BUILD)/axis/write_def.log,STAGE=3_place)
-	$(call stage_report,axis,3_place,flow/axis/flow.sdc)
+$(AXIS_VIEWS)/axis.lef: $(AXIS_VIEWS)/views.done
 
-place-phase_meter: abstract $(TOP_RESULTS)/1_2_yosys.v
-	$(call layout,phase_meter,place)
-	$(call pnr_script,phase_meter,flow/common/write_def.tcl,$(BUILD)/phase_meter/write_def.log,STAGE=3_place)
-	$(call stage_report,phase_meter,3_place,flow/phase_meter/flow.sdc)
-
-# ------------------------------------------------------------------
-# Placed abstract of the partition, one session for each corner
-# ------------------------------------------------------------------
-abstract: $(ABSTRACT)/axis.lef
-
-$(ABSTRACT)/axis.lef: $(AXIS_RESULTS)/3_place.odb constraints/axis.func.sdc
-	mkdir -p $(@D)
-	sed '/set_driving_cell/d' constraints/axis.func.sdc > $(@D)/axis.abstract.sdc
-	$(call abstract_view,slow,$(@D))
-	$(call abstract_view,typ,$(@D))
-	$(call abstract_view,fast,$(@D))
-
-abstract_view = $(call pnr_script,axis,flow/axis/abstract.tcl,$(2)/$(1).log,\
-  ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(2) ABSTRACT_SDC=$(2)/axis.abstract.sdc \
-  SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(STDCELL_DIR))
+# Everything chip integration takes, for both levels
+views: $(foreach l,$(LEVELS),$(BUILD)/$(l)/handoff/views.done)
+	mkdir -p $(HANDOFF)
+	$(foreach l,$(LEVELS),cp $(BUILD)/$(l)/handoff/$(l).lef $(BUILD)/$(l)/handoff/$(l).gds \
+	  $(BUILD)/$(l)/handoff/$(l)_*.lib $(BUILD)/$(l)/final/$(l).v $(BUILD)/$(l)/final/$(l).spef \
+	  constraints/$(l).func.sdc constraints/$(l).shift.sdc $(HANDOFF)/$(newline))
+	ls $(HANDOFF)
 
 # ------------------------------------------------------------------
-# Continuous integration: the partition through global placement
+# Sign-off
 # ------------------------------------------------------------------
+# The project's own checks add their targets to CHECK_TARGETS in
+# checks.mk. Every part runs, and any failure fails the target.
+CHECK_TARGETS ?=
+-include checks.mk
+
+signoff: views check-floorplan pictures
+	status=0; \
+	signoff run signoff/axis.toml || status=1; \
+	signoff run signoff/phase_meter.toml || status=1; \
+	$(if $(strip $(CHECK_TARGETS)),$(MAKE) --no-print-directory -k $(CHECK_TARGETS) || status=1;) \
+	exit $$status
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+# The partition through global placement, with its stage checks, the
+# floorplan check and equivalence; then the sign-off command's source
+# checks at both levels and its early checks on the placed partition
+# and the synthesized top.
+# Each sign-off run gets its own folder, because a run empties it.
+CI_CHECKS ?= lock,design,bench,mutants
+CI_CORES  ?= 8
+
+ci: ci-flow
+	signoff run signoff/axis.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/axis.ci
+	signoff run signoff/phase_meter.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/phase_meter.ci
+	signoff run signoff/axis.toml --early $(call results,axis)/3_3_place_gp.def
+	$(MAKE) --no-print-directory synth-phase_meter
+	signoff run signoff/phase_meter.toml --early $(BUILD)/phase_meter/synth/phase_meter.v
+
 # Fails on an unconstrained endpoint, a constraint that matches
-# nothing, an illegal macro or an unconnected supply, then proves the
-# placed netlist equal to the RTL.
-ci-flow: $(AXIS_RESULTS)/1_2_yosys.v
-	$(call layout,axis,$(AXIS_RESULTS)/3_3_place_gp.odb)
+# nothing, an illegal macro, an unconnected supply or a miss of the
+# floorplan and scan targets, then proves the placed netlist equal to
+# the RTL.
+ci-flow: $(BUILD)/axis/synth/axis.v
+	mkdir -p $(call results,axis)
+	cp $< $(call results,axis)/1_2_yosys.v
+	cp flow/axis/flow.sdc $(call results,axis)/1_2_yosys.sdc
+	rm -f $(BUILD)/axis/*.done
+	$(call layout,axis,do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,,\
+	  $(BUILD)/axis/ci_make.log)
 	$(call pnr_script,axis,flow/common/write_def.tcl,$(BUILD)/axis/write_def.log,STAGE=3_3_place_gp)
 	$(call stage_checks,axis,3_3_place_gp,flow/axis/flow.sdc)
 	$(MAKE) --no-print-directory ci-checks-bad
-	$(call equivalence,axis,$(RTL_FILES),$(AXIS_RESULTS)/3_3_place_gp.v,$(SLOW_LIBS_axis),\
+	$(PYTHON) scripts/check_floorplan.py --level axis --def $(call results,axis)/3_3_place_gp.def \
+	  --config flow/axis/config.mk $(addprefix --lef ,$(AXIS_LEFS))
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(call equivalence,axis,$(RTL_FILES),$(call results,axis)/3_3_place_gp.v,$(SLOW_LIBS_axis),\
 	  $(BUILD)/axis/equivalence,$(BUILD)/axis/synth/stages)
-
-# ------------------------------------------------------------------
-# Floorplan and scan targets
-# ------------------------------------------------------------------
-# Both levels are checked, and a miss at either fails the target.
-check-floorplan:
-	status=0; \
-	$(PYTHON) scripts/check_floorplan.py --level axis --def $(AXIS_RESULTS)/3_place.def \
-	  --config flow/axis/config.mk $(addprefix --lef ,$(AXIS_LEFS)) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --level phase_meter --def $(TOP_RESULTS)/3_place.def \
-	  --config flow/phase_meter/config.mk $(addprefix --lef ,$(TOP_LEFS)) || status=1; \
-	exit $$status
-
-# Shows the check failing on a known bad placement: exit 1 is a miss,
-# while exit 2 (the check could not run) fails this target too.
-check-floorplan-bad:
-	$(PYTHON) scripts/check_floorplan.py --level axis \
-	  --def tests/cases/floorplan/axis_bad.def --config tests/cases/floorplan/axis_bad.mk \
-	  $(addprefix --lef ,$(AXIS_LEFS)); test $$? -eq 1
 
 # Stage checks of the partition's global placement, and the same
 # checks shown failing on constraints that name a missing port.
@@ -147,15 +276,39 @@ ci-checks-bad:
 	! $(MAKE) --no-print-directory ci-checks CI_SDC=tests/cases/floorplan/axis_bad.sdc
 
 # ------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------
+# Both levels are checked on their final layout, and a miss at either
+# fails the target.
+check-floorplan: final
+	status=0; \
+	$(foreach l,$(LEVELS),$(PYTHON) scripts/check_floorplan.py --level $(l) \
+	  --def $(BUILD)/$(l)/final/$(l).def --config flow/$(l)/config.mk \
+	  $(addprefix --lef ,$(LEFS_$(l))) || status=1;) \
+	exit $$status
+
+# Shows the check failing on a known bad placement: exit 1 is a miss,
+# while exit 2 (the check could not run) fails this target too.
+check-floorplan-bad:
+	$(PYTHON) scripts/check_floorplan.py --level axis \
+	  --def tests/cases/floorplan/axis_bad.def --config tests/cases/floorplan/axis_bad.mk \
+	  $(addprefix --lef ,$(AXIS_LEFS)); test $$? -eq 1
+
+# ------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------
-pictures: $(BUILD)/axis/axis.png $(BUILD)/phase_meter/phase_meter.png
+pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).png)
 
-$(BUILD)/axis/axis.png: $(AXIS_RESULTS)/3_place.def
-	$(call picture,$<,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(AXIS_LEFS),2.0)
+$(BUILD)/axis/axis.png: $(BUILD)/axis/final.done
+	$(call picture,$(BUILD)/axis/final/axis.def,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(AXIS_LEFS),2.0)
 
-$(BUILD)/phase_meter/phase_meter.png: $(TOP_RESULTS)/3_place.def
-	$(call picture,$<,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(TOP_LEFS),6.0)
+$(BUILD)/phase_meter/phase_meter.png: $(BUILD)/phase_meter/final.done
+	$(call picture,$(BUILD)/phase_meter/final/phase_meter.def,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(TOP_LEFS),5.0)
 
 clean:
-	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(STAMPS) $(HANDOFF) $(BUILD)/converter
+
+define newline
+
+
+endef

@@ -10,3 +10,11 @@ synth-axis-2,axis,synthesis,0.11,,,,,520725,25694,,place_2.rst
 synth-top-2,phase_meter,synthesis,,,,,,,13054,,place_2.rst
 place-axis-2,axis,detailed placement,-0.066,-0.066,-0.270,,,579013,28038,0.639,place_2.rst
 place-top-2,phase_meter,detailed placement,0.012,0.000,-0.092,,,4384770,15849,0.566,place_2.rst
+route-axis-1,axis,detailed route,,,,,0,570484,27532,0.543,route_axis.rst
+route-axis-2,axis,final (ECO),-0.506,-2.427,0.051,,0,571275,27621,0.561,route_axis.rst
+route-axis-3,axis,final (ECO),0.310,0.000,0.037,,0,575063,28091,0.564,route_axis.rst
+route-axis-4,axis,final (ECO),0.247,0.000,0.048,0,0,572706,27983,0.562,route_axis.rst
+route-top-1,phase_meter,global route (failed),-0.650,-17.339,-0.049,,,4817525,14726,0.554,route_top.rst
+route-top-3,phase_meter,final (ECO),0.009,0.000,0.096,,0,4839450,17191,0.557,route_top.rst
+route-top-4,phase_meter,final (ECO),-0.284,-1.287,0.004,,0,4841060,17476,0.557,route_top.rst
+route-top-5,phase_meter,final (ECO),0.231,0.000,0.078,59,0,4841738,17413,0.560,route_top.rst

@@ -14,7 +14,7 @@ import sys
 # Targets
 # ------------------------------------------------------------------
 UTILIZATION_TARGET = 0.56
-UTILIZATION_BAND = 0.06
+UTILIZATION_BAND = 0.02
 PARTITION_CHANNEL_MAX = 40.0
 CONVERTER_KEEPOUT = 30.0
 CHAIN_LENGTH_MAX = 3500
@@ -23,6 +23,7 @@ ROUTING = {
     "axis": {"signal": "Metal5", "supply": "TopMetal1"},
     "phase_meter": {"signal": "TopMetal2", "supply": "TopMetal1 TopMetal2"},
 }
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 FILL_PATTERN = re.compile(r"^sg13g2_(fill|decap)_")
 SRAM_PATTERN = re.compile(r"^RM_IHPSG13_")
 
@@ -102,16 +103,37 @@ def read_def(path):
         }
 
     nets = {}
+    wires = {}
     for entry in section("NETS").split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
         if not match:
             continue
-        nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+        name, body = match.groups()
+        routing = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\b", body, maxsplit=1)
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", routing[0])
+        if len(routing) > 1:
+            wires[name] = read_wires("ROUTED " + routing[1], units)
 
     supply_layers = set(re.findall(r"ROUTED\s+(\w+)", section("SPECIALNETS")))
     supply_layers |= set(re.findall(r"NEW\s+(\w+)", section("SPECIALNETS")))
     return {"die": die, "components": components, "pins": pins, "nets": nets,
-            "supply_layers": supply_layers}
+            "wires": wires, "supply_layers": supply_layers}
+
+
+def read_wires(text, units):
+    """Segments of a routed net as (layer, x0, y0, x1, y1) in microns."""
+    segments = []
+    for statement in re.split(r"\b(?:ROUTED|NEW)\s+", text)[1:]:
+        layer = statement.split()[0]
+        points = []
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement):
+            last_x, last_y = points[-1] if points else (None, None)
+            points.append((last_x if x == "*" else int(x) / units,
+                           last_y if y == "*" else int(y) / units))
+        for first, second in zip(points, points[1:] or points):
+            segments.append((layer, min(first[0], second[0]), min(first[1], second[1]),
+                             max(first[0], second[0]), max(first[1], second[1])))
+    return segments
 
 
 # ------------------------------------------------------------------
@@ -279,9 +301,12 @@ def check_chains(design, chains, synchronizers, report, misses):
         crossed = [inst for master, inst in hops if master == "axis"]
         if crossed != [name for _, name in partitions]:
             misses.append(f"chain {k} crosses partitions {crossed}, wanted west to east")
+        # A lockup latch stands between each two partitions, none after
+        # the last, whose scan output drives the port
         for index, (master, inst) in enumerate(hops):
-            if master == "axis" and (index + 1 >= len(hops) or
-                                     not hops[index + 1][0].startswith("sg13g2_dllrq")):
+            if master != "axis" or inst == crossed[-1]:
+                continue
+            if index + 1 >= len(hops) or not hops[index + 1][0].startswith("sg13g2_dllrq"):
                 misses.append(f"chain {k} leaves {inst} without a lockup latch")
         if inversions % 2:
             report.append(f"chain {k} inverts")
@@ -311,6 +336,11 @@ def check_routing(design, settings, level, report, misses):
     if not supply_pin_layers or not supply_pin_layers <= set(wanted["supply"].split()):
         misses.append(f"supply pins on {sorted(l for l in supply_pin_layers if l)}, "
                       f"wanted {wanted['supply']}")
+    allowed = LAYER_ORDER[:LAYER_ORDER.index(wanted["signal"]) + 1]
+    above = sorted({segment[0] for segments in design["wires"].values() for segment in segments} -
+                   set(allowed))
+    if above:
+        misses.append(f"signal wires on {above}, above {wanted['signal']}")
     report.append(f"signal layers up to {layer}, supply pins on {sorted(l for l in supply_pin_layers if l)}")
 
 
@@ -370,11 +400,20 @@ def check_top(design, sizes, core, macros, report, misses):
     rect = box(component, sizes)
     offset = (rect[0] + rect[2]) / 2 - (core[0] + core[2]) / 2
     report.append(f"converter off centre by {offset:.2f} um")
-    if abs(offset) > 5.0 or rect[1] > core[1] + 1.0:
+    if abs(offset) > 5.0 or rect[1] > core[1] + CONVERTER_KEEPOUT + 1.0:
         misses.append("converter is not centered on the south edge")
-    inside = cells_inside(design, sizes, grow(rect, CONVERTER_KEEPOUT), set())
+    ring = grow(rect, CONVERTER_KEEPOUT)
+    if ring[1] < core[1] - 1e-3:
+        misses.append("converter keep-out ring reaches out of the core")
+    inside = cells_inside(design, sizes, ring, set())
     if inside:
         misses.append(f"{len(inside)} cells in the converter keep-out, such as {inside[0]}")
+    own = {net for net, terminals in design["nets"].items() if any(inst == name for inst, _ in terminals)}
+    crossing = sorted(net for net, segments in design["wires"].items() if net not in own and
+                      any(overlaps(segment[1:], ring) for segment in segments))
+    report.append(f"nets routed over the converter or its ring, other than its own: {len(crossing)}")
+    if crossing:
+        misses.append(f"{len(crossing)} nets routed over the converter keep-out, such as {crossing[0]}")
     for sram_name, sram in macros.items():
         if "1P_256x64" in sram["master"] and (sram["x"] < (core[0] + core[2]) / 2):
             misses.append(f"capture buffer {sram_name} is not in the east half")

@@ -5,10 +5,13 @@
 include = "signoff/axis.limits.toml"
 design  = "designs/axis.json"
 
+[vars]
+layout = "build/axis"
+
 [files]
-synth = "build/axis/synth/axis.v"
-def   = "build/axis/final/axis.def"
-gds   = "build/axis/final/axis.gds"
+synth = "$layout/synth/axis.v"
+def   = "$layout/final/axis.def"
+gds   = "$layout/final/axis.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -36,8 +39,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
-name  = "beat_converter"
-model = ["tb/beat_stimulus_pkg.sv", "tb/beat_converter_model.sv"]
+name    = "beat_converter"
+lef     = "views/beat_converter.lef"
+gds     = "build/converter/beat_converter.gds"
+netlist = "views/beat_converter.cdl"
+lib     = { slow = "views/beat_converter_slow.lib", typical = "views/beat_converter_typ.lib", fast = "views/beat_converter_fast.lib" }
+model   = ["tb/beat_stimulus_pkg.sv", "tb/beat_converter_model.sv"]
 
 # ------------------------------------------------------------------
 # Port budgets

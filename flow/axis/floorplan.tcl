@@ -3,10 +3,10 @@
 # ------------------------------------------------------------------
 # The SRAMs take the north part of the core and the logic the south,
 # near the pins. The timestamp buffer lies along the north edge. The
-# gain table lies below it across a routing channel, with its pins
-# facing the filter logic to the south. Both are flush with the west
-# edge, so the timestamp buffer's pins reach the logic through the
-# channel and down past the east end of the gain table.
+# gain table lies below it across a channel, with its pins facing the
+# filter logic to the south. Both are flush with the west edge, so the
+# timestamp buffer's wires reach the logic through the channel and
+# down past the east end of the gain table.
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -31,7 +31,7 @@ proc macro_size { inst } {
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Halo and routing channel
+# Halo and channel
 set halo    10.0
 set channel 40.32
 
@@ -54,8 +54,10 @@ place_macro -macro_name [$gain getName] -location [list $core_x $gain_y] -orient
 # ------------------------------------------------------------------
 # Placement blockages
 # ------------------------------------------------------------------
-# Hard halos keep cells off the macro edges. The channel between the
-# macros is left to the timestamp wires and takes no cells.
+# Hard halos keep cells off the macro edges. Between the halos the
+# channel keeps about 20 um of rows, where the timestamp buffer's read
+# and write registers sit right at its pins: its read outputs may
+# drive only 60 fF, which a wire past the gain table exceeds.
 foreach inst [list $timestamp $gain] {
     set box [$inst getBBox]
     set grow [$block micronsToDbu $halo]
@@ -65,9 +67,5 @@ foreach inst [list $timestamp $gain] {
         [expr { min([$box xMax] + $grow, [$core xMax]) }] \
         [expr { min([$box yMax] + $grow, [$core yMax]) }]
 }
-odb::dbBlockage_create $block \
-    [$core xMin] [$block micronsToDbu [expr { $gain_y + $gain_h }]] \
-    [$block micronsToDbu [expr { $core_x + $timestamp_w + $halo }]] \
-    [$block micronsToDbu $timestamp_y]
 
 source flow/common/scan_replace.tcl

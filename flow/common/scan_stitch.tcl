@@ -5,8 +5,8 @@
 # are ordered in horizontal bands, alternating direction, and cut
 # into SCAN_CHAINS equal runs, so each chain covers one compact area.
 # Where partitions are instanced, chain k continues through chain k
-# of each partition from west to east, with a lockup latch where the
-# chain leaves a partition.
+# of each partition from west to east, with a lockup latch between
+# each two partitions.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -146,7 +146,11 @@ for { set k 0 } { $k < $chains } { incr k } {
         set net [scan_net $block [$inst findITerm Q]]
     }
 
-    # Partitions, west to east
+    # Partitions, west to east, with a lockup latch between each two.
+    # The last partition drives the scan output port straight: a latch
+    # there would open on the falling edge and leave half a cycle for
+    # the wire across the row and the port's budget, which no placement
+    # meets, while nothing after the port needs its hold margin.
     foreach part $partitions {
         set pin_in  [$part findITerm "scan_in\[$k\]"]
         set pin_out [$part findITerm "scan_out\[$k\]"]
@@ -155,6 +159,10 @@ for { set k 0 } { $k < $chains } { incr k } {
         $pin_out disconnect
         set out_net [odb::dbNet_create $block "[$part getName]__scan_out_$k"]
         $pin_out connect $out_net
+        set net $out_net
+        if { $part == [lindex $partitions end] } {
+            break
+        }
 
         set name  "[$part getName]__lockup_$k"
         set lock  [odb::dbInst_create $block $latch $name]

@@ -42,9 +42,30 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 # ------------------------------------------------------------------
 # Placement and repair
 # ------------------------------------------------------------------
-export GPL_TIMING_DRIVEN     = 1
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export TNS_END_PERCENT       = 100
-export HOLD_SLACK_MARGIN     = 0.1
-export SETUP_SLACK_MARGIN    = 0.0
-export SKIP_REPORT_METRICS   = 0
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.0
+export SKIP_REPORT_METRICS    = 0
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too, so leaf
+# clusters take at most 8 sinks. The skew bound keeps the builder from
+# trading skew for slack, which the port budgets would not survive.
+export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 100 \
+                                -max_skew 0.15 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/clock_tree.tcl
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break the kit's Metal1 rule M1.b, so rows are filled
+# with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -62,28 +62,40 @@ blockage $block $core_x0 [expr { $part_y - $halo }] $core_x1 $part_y
 # ------------------------------------------------------------------
 # Converter
 # ------------------------------------------------------------------
+# Centered on the south edge, on the 0.48 um track grid so that each
+# of its Metal2 pins lies on a track, and one ring width above the core
+# edge so that the keep-out ring lies inside the core.
 set converter [$block findInst u_converter]
 lassign [macro_size $converter] conv_w conv_h
 set conv_x [expr { round(($core_x0 + $core_x1 - $conv_w) / 2 / 0.48) * 0.48 }]
-place_macro -macro_name u_converter -location [list $conv_x $core_y0] -orientation R0
+set conv_y [expr { $core_y0 + 30.24 }]
+place_macro -macro_name u_converter -location [list $conv_x $conv_y] -orientation R0
 
-# The keep-out ring takes no cells. Signal layers are blocked over
-# its west, east and south bands; the north band stays open because
-# the converter's own nets cross it to reach its pins.
+# The ring takes no cells, and no other net is routed over the ring or
+# the converter. Metal2 stays open over the converter and across the
+# north and south bands, where its own nets drop straight onto its pins
+# from above and from the beat pins on the die edge below. Since Metal3
+# is closed around it, no other net can reach that Metal2.
 set ring_x0 [expr { $conv_x - $keepout }]
 set ring_x1 [expr { $conv_x + $conv_w + $keepout }]
-set ring_y1 [expr { $core_y0 + $conv_h + $keepout }]
+set ring_y1 [expr { $conv_y + $conv_h + $keepout }]
 blockage $block $ring_x0 $core_y0 $ring_x1 $ring_y1
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    foreach band [list \
-        [list $ring_x0 0 $conv_x [expr { $core_y0 + $conv_h }]] \
-        [list [expr { $conv_x + $conv_w }] 0 $ring_x1 [expr { $core_y0 + $conv_h }]]] {
-        lassign $band x0 y0 x1 y1
-        odb::dbObstruction_create $block $tech_layer \
-            [$block micronsToDbu $x0] [$block micronsToDbu $y0] \
-            [$block micronsToDbu $x1] [$block micronsToDbu $y1]
-    }
+
+proc obstruct { block layer x0 y0 x1 y1 } {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$block micronsToDbu $x0] [$block micronsToDbu $y0] \
+        [$block micronsToDbu $x1] [$block micronsToDbu $y1]
+}
+foreach layer {Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    obstruct $block $layer $ring_x0 0 $ring_x1 $ring_y1
+}
+
+# The beat inputs are analog and wired straight from pin to pin, so
+# repair must not buffer them.
+set_dont_touch [get_nets {beat_p* beat_n*}]
+foreach layer {Metal1 Metal2} {
+    obstruct $block $layer $ring_x0 0 $conv_x $ring_y1
+    obstruct $block $layer [expr { $conv_x + $conv_w }] 0 $ring_x1 $ring_y1
 }
 
 # ------------------------------------------------------------------

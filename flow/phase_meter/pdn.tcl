@@ -5,7 +5,9 @@
 # horizontal TopMetal2 straps. Each partition's TopMetal1 supply pins
 # are joined from TopMetal2, and the capture banks' Metal4 pins from
 # Metal5 straps, as in the partition. The digital grid stops at the
-# converter's keep-out ring.
+# converter's keep-out ring, where the floorplan's obstructions hold it
+# off. The first TopMetal2 straps lie above the band where the
+# converter's ground is joined to the digital VSS.
 
 add_global_connection -net VDD  -pin_pattern {^VDD$} -power
 add_global_connection -net VDD  -pin_pattern {^VDD!$}
@@ -18,25 +20,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------
-# Keep-out for the grid
-# ------------------------------------------------------------------
-set block     [ord::get_db_block]
-set converter [$block findInst u_converter]
-set ring      [$block micronsToDbu 30.0]
-set box       [$converter getBBox]
-foreach layer {TopMetal1 TopMetal2} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [expr { [$box xMin] - $ring }] 0 \
-        [expr { [$box xMax] + $ring }] [expr { [$box yMax] + $ring }]
-}
-
-# ------------------------------------------------------------------
 # Standard-cell grid
 # ------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 50.40 -offset 12.60
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 60.48 -offset 15.12
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 60.48 -offset 45.36
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
