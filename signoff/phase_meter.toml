@@ -6,10 +6,13 @@ include  = "signoff/phase_meter.limits.toml"
 design   = "design.json"
 patience = 3
 
+[vars]
+layout = "build/phase_meter"
+
 [files]
-synth = "build/phase_meter/synth/phase_meter.v"
-def   = "build/phase_meter/final/phase_meter.def"
-gds   = "build/phase_meter/final/phase_meter.gds"
+synth = "$layout/synth/phase_meter.v"
+def   = "$layout/final/phase_meter.def"
+gds   = "$layout/final/phase_meter.gds"
 
 # ------------------------------------------------------------------
 # Modes
