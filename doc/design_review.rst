@@ -15,15 +15,14 @@ the plan added four cases. Each row below gives a failing case that was
 worked through the plan, its severity, the fix now in the specification
 and the RTL, and the testbench run or sign-off run that covers it, with
 its present result. Testbench runs are named by their ``+test`` argument
-(Libbycreek-PM testbench, section 2). Their results are those of the
-compiled simulator. In the four-state simulator every run still fails,
-because the first update of a run multiplies gains that no run loads by
-its zeroed innovation, which leaves the position unknown. That miss
-stands in the testbench's pending list.
+(Libbycreek-PM testbench, section 2), and their results are those of
+the compiled simulator given in section 5 of that document, which also
+reports the four-state simulator. Layout runs are named as in the run
+table, and the project's own checks by their make targets.
 
 .. list-table:: Review findings
    :header-rows: 1
-   :widths: 5 32 8 27 20 8
+   :widths: 5 28 8 25 24 10
 
    * - No.
      - Failing case
@@ -78,10 +77,12 @@ stands in the testbench's pending list.
      - serious
      - scan_en and test_mode enter the partitions unregistered. In
        test_mode every flip-flop takes its reset from ``rst_n``.
-     - Scan shift simulation of the stitched top netlist through every
-       chain, with a capture cycle between two loads. The script is
-       written and waits for a final netlist.
-     - not run
+     - Scan shift simulation through every chain of the stitched
+       netlists, with a capture cycle between two loads
+       (``check-scan``). Run on the placed levels and on the final
+       layouts of route-axis-4 and route-top-5, with chains of 3,207 to
+       3,212 flip-flops at the top.
+     - pass
    * - R5
      - A lost beat was never flagged. The extrapolation interval grew
        until it wrapped after 2^31 units (62.9 ms). At 5 MHz of Doppler
@@ -117,19 +118,24 @@ stands in the testbench's pending list.
      - ``test=workload``, ``FIGURE latency_cycles`` (at most 32) and
        ``FIGURE strobe_mhz`` (at least 20). ``test=backpressure``, with
        ``pos_ready`` low for 1,100 cycles.
-     - pass
+     - pass, 25 cycles and 20.00 MHz
    * - R8
      - Partition budgets of 4.5 ns outside and 3.0 ns inside filled the
        7.5 ns period and left nothing for setup, uncertainty or skew
        between the levels.
      - moderate
      - 4.0 ns outside and 2.5 ns inside, with 1.0 ns for the rest. The
-       longest top leg of about 3.7 mm needs about 1.8 ns
+       partition's constraints set every functional port delay to
+       4.75 ns. The longest top leg of about 3.7 mm needs about 1.8 ns
        (specification, sections 14.4 and 14.5).
-     - Flat timing of both levels with extracted parasitics at the slow
-       and fast corners. The script is written and waits for routed
-       levels.
-     - not run
+     - Flat timing of both levels in both modes with extracted
+       parasitics at the slow and fast corners (``check-flat-timing``).
+       On the placed levels it found the shift-mode reset tree over its
+       bound, now 20 ns. On the final layouts of route-axis-4 and
+       route-top-5 it was run by hand on the router's extraction, with
+       0.93 ns of setup slack at the boundary. The target on the
+       sign-off extraction has not been run.
+     - pass on the router's extraction
    * - R9
      - VDDA on a 20 um TopMetal1 strap to pins on the converter's far
        side runs about 390 um, with 0.41 ohm, 18.4 mV and 1.54% against
@@ -138,9 +144,11 @@ stands in the testbench's pending list.
      - VDDA and VSS pins on the converter's south edge, and every VDDA
        strap at least 0.053 times its length and 30 um wide
        (specification, section 13.2).
-     - Static IR run of the top with 45 mA on VDDA, and the project's
-       own analog-rail figure. The top is not routed yet.
-     - not run
+     - The project's analog-rail figure (``check-ir-analog``), 0.011%
+       on the placed top and 0.494 mV (0.041%) on the final layout of
+       route-top-5. The sign-off command's static IR run of the top has
+       not been made.
+     - pass, own figure only
    * - S1
      - The reference beat disappears for ten periods while the
        measurement beats go on. The reference count ends ten fringes
@@ -215,3 +223,48 @@ The specification restates their figures.
    timestamp buffer bypass on the same entry              7.2.9
    wrap of the 32-bit instants and the 48-bit timebase    10
    =====================================================  ===============
+
+The SRAM and outline areas were found sound against the plan's cell
+estimates. The partition later synthesized well above its estimate, and
+both outlines were derived again from routed areas (specification,
+section 12.1). The converter's setup and hold were found sound with the
+capture registers within 100 um of its pins. The final top places them
+farther away and still meets both (specification, sections 12.3 and
+15.3).
+
+3 Changes after the review
+==========================
+
+The layout runs led to the changes below from the reviewed plan. Each
+is stated with its reason in the specification. This record holds no
+review of them.
+
+.. list-table:: Changes from the plan
+   :header-rows: 1
+   :widths: 22 36 20 22
+
+   * - Change
+     - Reason
+     - Runs
+     - Covered by
+   * - Partition core 864.00 x 1,179.36 um and top core
+       3,719.04 x 2,324.70 um (specification, section 12.1)
+     - The partition synthesized to 24,519 cells at FIT_WINDOW = 2
+       against the 17,000 planned, and the cores were sized at 56% from
+       the routed areas.
+     - route-axis-1, route-top-4
+     - floorplan check on route-axis-4 and route-top-5 (utilization
+       0.562 and 0.560)
+   * - Rows between the partition's two SRAMs (specification,
+       section 12.2)
+     - The timestamp buffer's read outputs loaded 0.18 pF against their
+       60 fF limit when its registers stood beyond the gain table.
+     - route-axis-2, route-axis-3
+     - electrical check of route-axis-4, no capacitance miss
+   * - No lockup latch after ``u_axis3`` (specification, section 5)
+     - The latch opens on the falling edge and left 0.5 ns for the path
+       to ``scan_out`` against its 3.0 ns func budget, which it missed
+       by up to 0.65 ns.
+     - route-top-3, route-top-4
+     - ``check-scan`` on route-top-5, flat timing by hand on the same
+       layout

@@ -76,3 +76,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added by the layout flow"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_write_data[24]", "reg_write_data[25]", "reg_write_data[26]", "reg_write_data[27]",
+          "reg_write_data[28]", "reg_write_data[29]", "reg_write_data[30]", "reg_write_data[31]"]
+reason = "the register port carries the configuration stream's 32-bit word, and no axis register or gain half is wider than 24 bits"

@@ -339,4 +339,5 @@ with 0.09 ns to spare.
    ==========================  ======  =========
 
 The filter's four 24 x 12 gain products and its 24 x 13 drift product
-take most of its cells.
+take most of its cells. The size after scan, clock tree and repair,
+from which the outline was derived, is given in section 12.1.

@@ -270,7 +270,7 @@ width limits. The clamp to the pair bounds every error at one sample.
    8           1.000    21.3    1.000        24.0
    ==========  =======  ======  ===========  ==================
 
-At the default window of 4 the error stays within 0.11 sample up to
+At the planned window of 4 the error stays within 0.11 sample up to
 20 MHz but reaches 0.46 sample at 32.6 MHz. The error is a fixed
 function of frequency and sub-sample phase, which repeats with the beat
 phase. Windows of 6 and 8 fall back to the pair above 32.1 and 24.0 MHz.

@@ -78,8 +78,8 @@ all 48 bits. The count is the same as that of a plain counter.
 
 The capture register ``converter_sample`` loads all five samples at the
 edge after the converter drives them, so that it holds the sample taken
-at edge E after edge E+3. It is placed within 100 um of the converter's
-pins. It drives ``sample_data`` of the four partitions and the input of
+at edge E after edge E+3. Its placement is given in section 12.3. It
+drives ``sample_data`` of the four partitions and the input of
 ``u_reference`` directly. A partition's pin register therefore loads
 the sample at E+4. ``sample_valid`` is one register, high from R2 on.
 
@@ -130,10 +130,11 @@ crossing after that. At 20 MHz this is about 110 cycles after the first
 crossing. After a loss the history restarts with the first crossing
 that ends it, and ``ref_rate`` keeps the last estimate until a new one
 is finished. The estimate's own resolution is one part in 900,000 or
-better over the beat range. Its error is set by the fit error of the two
-end instants, at most 2 x 0.11 x 256 / S of the rate for the planned
-window, or 0.4% at 20 MHz. Over one reference period of interpolation
-that is 0.004 fringe.
+better over the beat range. Its error is set by the fit error b of the
+two end instants, in samples, at most 2 x b x 256 / S of the rate. At
+the built window of 2 (b = 0.016 at 20 MHz) that is 0.06%, or
+0.0006 fringe over one reference period of interpolation. The planned
+window of 4 would give 0.4% and 0.004 fringe.
 
 ``ref_lost`` rises when 24 cycles have passed after a ``crossing_valid``
 without another one, so a gap of 25 cycles or more between two crossings
