@@ -28,8 +28,8 @@ module reset_synchronizer #(
   );
 
   // Distribution registers, one per partition and one for the strobe
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       partition_register_n <= '0;
       strobe_register_n <= 1'b0;
     end else begin
@@ -38,12 +38,12 @@ module reset_synchronizer #(
     end
   end
 
-  // In test mode every flip-flop takes its reset straight from the pin. The
-  // select is an AND-OR, not a multiplexer, so that a change of test_mode
-  // while rst_n is high cannot glitch the resets. Both forms agree because
-  // rst_n also clears every register here.
-  assign reset_n = rst_n & (test_mode | synchronized_n);
-  assign partition_reset_n = {PARTITIONS{rst_n}} & ({PARTITIONS{test_mode}} | partition_register_n);
-  assign strobe_reset_n = rst_n & (test_mode | strobe_register_n);
+  // In test mode every flip-flop takes its reset straight from the pin.
+  // test_mode is held for the whole of a mode, so a plain select serves,
+  // and in functional mode the raw reset then reaches the synchronizer
+  // alone.
+  assign reset_n           = test_mode ? rst_n : synchronized_n;
+  assign partition_reset_n = test_mode ? {PARTITIONS{rst_n}} : partition_register_n;
+  assign strobe_reset_n    = test_mode ? rst_n : strobe_register_n;
 
 endmodule

@@ -79,7 +79,15 @@ reason = "in test mode every flip-flop takes its reset straight from the pin, so
 # Scan
 # ------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_axis*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops, chains and lockup latches are added by the layout flow"
+reason = "scan flip-flops, chains and lockup latches are added by the layout flow, which also rewires each partition's scan inputs; with scan_en at 0 a partition ignores them, which its timing view cannot show"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["u_axis*__lockup_*"]
+reason = "lockup latches where a scan chain leaves one partition for the next, open while the clock is low"

@@ -66,8 +66,10 @@ edge from R3 on. A register added to or taken from the reset path on
 either side changes the preset by the same count.
 
 In ``test_mode`` the three reset outputs of ``u_reset`` follow ``rst_n``
-directly. They are formed as ``rst_n & (test_mode | released)``, so that
-a change of ``test_mode`` while ``rst_n`` is high cannot glitch them.
+directly. Each is a plain select on ``test_mode``, which is held for
+the whole of a mode, so in functional mode the raw reset reaches the
+synchronizer alone. The distribution registers are cleared by the
+synchronized reset, so assertion stays asynchronous.
 
 The high 24 bits of the timebase step on a carry that is registered one
 cycle ahead from the low bits reading 0xFFFFFE, so no path runs through
