@@ -18,6 +18,12 @@ every position word against expected results that the reference model
 wrote beforehand. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as
 its last line.
 
+Position words are judged twice. Each word is compared with the true
+phase of the beats within a tolerance, which checks what the design is
+for. Each word of a running axis is also compared bit for bit with an
+exact model of the partition arithmetic, which checks how the design
+computes it (section 4.3).
+
 The files are listed below.
 
 .. table:: Testbench files
@@ -25,14 +31,13 @@ The files are listed below.
    =================================  ==========================================================
    File                               Content
    =================================  ==========================================================
-   ``tb/phase_meter_tb.sv``           bench top, drivers, monitors and checks
+   ``tb/phase_meter_tb.sv``           bench top, drivers, monitors, checks and the exact model
    ``tb/beat_stimulus_pkg.sv``        ``converter_input``, the five samples for the next edge
    ``tb/beat_converter_model.sv``     behavioral ``beat_converter``, RTL and gate-level runs
    ``model/stimulus.py``              beat phases, samples and true crossing instants
    ``model/phase_meter.py``           whole-block model, gain table, fit error report
-   ``model/gen_cases.py``             the runs: stimulus, actions and expected words
-   ``tests/cases/bench/``             generated case files, four for each run, and ``gains.txt``
-   ``tb/pending``                     known misses
+   ``model/gen_cases.py``             the runs: stimulus, actions and expected results
+   ``tests/cases/bench/``             generated case files, five for each run, and ``gains.txt``
    =================================  ==========================================================
 
 The converter model samples ``converter_input`` at every rising edge of
@@ -51,13 +56,14 @@ The bench takes the plusargs below. The period is applied as given.
    ``+test=NAME``    run NAME of section 2, reading ``tests/cases/bench/NAME.*``
    ``+period_ns=P``  clock period in ns (7.5 if absent)
    ``+errors=N``     print the first N errors (40 if absent)
-   ``+trace``        print each action as it starts, and matched timestamps
+   ``+trace``        print each action as it starts
    ================  ===============================================================
 
 The case files are regenerated with ``python3 model/gen_cases.py`` from
-the project's root. They are committed with their generator. A change
-of the design's FIT_WINDOW needs new case files, and the IDENTIFICATION
-read at the start of every run fails until they are made.
+the project's root, which takes about 45 s. They are committed with
+their generator. A change of the design's FIT_WINDOW needs new case
+files, and the IDENTIFICATION read at the start of every run fails until
+they are made.
 
 2 Runs
 ======
@@ -71,43 +77,45 @@ review (R1 to R9, S1 to S4) that they cover.
 
 .. table:: Runs
 
-   ==================  ======  ===========================================================  ========
-   Run                 Cycles  Content                                                      Covers
-   ==================  ======  ===========================================================  ========
-   ``workload``        5,224   beats at 32.6 (+12.6 MHz Doppler), 7.4 (-12.6), 26.3 and     R7
-                               14.0 MHz, ``pos_ready`` high, default SETTLE_COUNT of 64;
-                               prints the latency and strobe-rate figures; the activity
-                               for power
-   ``hard_reset``      5,600   ``rst_n`` low for 7 cycles in mid-traffic with a 40-word     S4
-                               read response and words in flight; a read presented in
-                               the first cycle after the reset; reset values; axes held
+   ==================  ======  =====================================================================  ========
+   Run                 Cycles  Content                                                                Covers
+   ==================  ======  =====================================================================  ========
+   ``workload``        5,224   beats at 32.6 (+12.6 MHz Doppler), 7.4 (-12.6), 26.3 and 14.0 MHz,     R7
+                               ``pos_ready`` high, default SETTLE_COUNT of 64; prints the latency
+                               and strobe-rate figures; the activity for power
+   ``hard_reset``      5,600   ``rst_n`` low for 7 cycles in mid-traffic with a 40-word read          S4
+                               response and words in flight; a read presented in the first cycle
+                               after the reset; reset values; timestamps kept through the reset;
+                               a K2 write that takes the cleared K1 holding register; axes held
                                until CONTROL.run is written again
-   ``soft_reset``      5,000   axis 2 held for 400 cycles and configured meanwhile; axis    R3
-                               1 stopped and restarted back to back, then read in the
-                               first cycle after
-   ``config``          7,482   every request kind, reset values, unused bits, K1 held       --
-                               for the next K2, malformed packets of every status, a
-                               256-word write, a CONTROL write inside a burst, responses
-                               held by ``rsp_ready``, timebase and strobe counters,
+   ``soft_reset``      5,000   axis 2 held for 400 cycles, its timestamps read and its registers      R3
+                               written meanwhile; axis 1 stopped and restarted back to back, then
+                               read in the first cycle after
+   ``config``          10,874  every request kind, reset values, every writable register and 16       none
+                               gain entries of each axis written with distinct values and read
+                               back, the top's channel registers, K1 held across another write
+                               and for a K2 of another entry, malformed packets of every status,
+                               a 256-word write, a CONTROL write inside a burst, slow requests,
+                               responses held by ``rsp_ready``, timebase and strobe counters,
                                timestamps
-   ``backpressure``    5,600   ``pos_ready`` low for 1,100 cycles, then 92%; capture FIFO   R7, S3
-                               overflow, DROPPED_GROUPS and its clear, ``rsp_ready`` at
-                               25% during a read
-   ``fit_sweep``       11,660  the four beats swept over 7.4 to 32.6 MHz in four bands;     R1
-                               timestamps against the true crossings and the fit bound
-   ``common_beat``     9,212   one beat on the reference and axis 0, stepped from 7.4 to   R2
-                               32.6 MHz in nine steps, constant phase; timestamps
-   ``doppler``         4,400   +12.6 and -12.6 MHz Doppler on two axes each, words          R2
-                               against the model's phase at each strobe; timestamps
-   ``beat_lost``       5,000   axis 2 beat silent for 400 cycles, lost until a soft reset,  R5
-                               then recovery
-   ``early_crossing``  5,000   axis 3 at 32.6 MHz with single crossings moved 0.9 sample    R6
-                               late, so the next follows 3 cycles after; axis 2 at 40 MHz
-                               for 100 cycles while settling, which drops crossings
-   ``reference_lost``  5,200   reference silent for 67 samples (10 periods at 20 MHz)       S1
-   ``dropout``         5,000   axis 1 at 20 MHz loses 2 crossings, axis 3 at 32.6 MHz       S2
-                               loses 4, both gaps under 24 samples
-   ==================  ======  ===========================================================  ========
+   ``backpressure``    5,600   ``pos_ready`` low for 1,100 cycles, then 92%; capture FIFO overflow,   R7, S3
+                               DROPPED_GROUPS and its clear, ``rsp_ready`` at 25% during a read
+   ``fit_sweep``       11,660  the four beats swept over 7.4 to 32.6 MHz in four bands; timestamps    R1
+   ``common_beat``     9,212   one beat on the reference and axis 0, stepped from 7.4 to 32.6 MHz     R2
+                               in nine steps, constant phase; timestamps
+   ``doppler``         4,400   +12.6 and -12.6 MHz Doppler on two axes each, words against the        R2
+                               model's phase at each strobe; timestamps
+   ``beat_lost``       5,000   axis 0 beat silent for 120 cycles and axis 2 for 400, each lost        R5
+                               until a soft reset, then recovery
+   ``early_crossing``  6,000   axis 3 at 32.6 MHz with single crossings moved 0.9 sample late, so     R6
+                               the next follows 3 cycles after; axes 2 and 1 at 40 MHz for 100
+                               cycles each while settling, which holds and drops crossings
+   ``reference_lost``  5,200   reference silent for 67 samples (10 periods at 20 MHz), axes left      S1
+                               lost for 1,400 cycles before their soft reset
+   ``dropout``         5,000   axis 1 at 20 MHz loses 2 crossings, axis 3 at 32.6 MHz loses 4,        S2
+                               both gaps under 24 samples; axis 0 runs with K1 above one half and
+                               the largest K2, which drives its velocity into saturation
+   ==================  ======  =====================================================================  ========
 
 Finding S4 (words valid with unwritten gains) is judged in every run,
 because every word before CONTROL.run is set must be flagged settling
@@ -132,27 +140,71 @@ The sample taken at bench edge n is round(A sin(2 pi phase(n))). A strobe
 is driven high between edges, so the edge E that first samples it is
 known, and its instant is E - 0.5 sample.
 
-3.2 Reference model
+3.2 Tolerance model
 -------------------
 
-The model reports every crossing of each beat through the beat channel
-unit model (``beat_channel.conditioned`` and ``beat_channel.crossings``),
-which is bit-accurate for the filter, the detector, the fit and the
-divide. It matches each report to the true fringe it belongs to. It then
-runs the accumulator and the position-velocity filter of the
-specification in floating point, with the reference rate taken over
-eight reference periods as the top's divider forms it, and the gains of
-the committed gain table.
+For the comparison with the true phase, the model reports every crossing
+of each beat through the sample-level beat channel model
+(``beat_channel.conditioned`` and ``beat_channel.crossings``) and
+matches each report to the true fringe it belongs to. It then runs the
+accumulator and the position-velocity filter of the specification in
+floating point, with the reference rate taken over eight reference
+periods, and the gains of the committed gain table.
 
 The gain table holds alpha-beta gains for the centre of each entry's
 interval T = 4 + (i + 0.5) / 16 samples. The tracking index is
 proportional to T squared and set so that alpha is 0.35 at 20 MHz
 (6.67 samples). K1 = alpha x 2^24 and K2 = beta x 2^24 / T.
 
-3.3 Case files
+3.3 Exact model
+---------------
+
+The exact model is split between the generator and the bench. The
+generator runs the bit-accurate cycle models of the beat channel
+(``beat_channel.run``) and of the reference accumulator
+(``top.ReferenceAccumulator``) over the whole stimulus, once for every
+hardware reset. It writes every crossing that each axis channel would
+report if it were never cleared, with the edge at which the crossing
+arrives from the channel, its instant and its phase z. The bench then runs the
+update schedule, the filter and the sampler of the specification
+(sections 7.2.3 to 7.2.8) for each run of an axis, with the gains,
+SETTLE_COUNT and settings that its own requests wrote.
+
+The edges are taken from the specification's stated offsets. Counted
+from R0, the first edge that samples ``rst_n`` high, the offsets are
+as below.
+
+.. table:: Edges used by the exact model
+
+   ===============================================  ==========================================
+   Item                                             Value
+   ===============================================  ==========================================
+   reference channel                                first edge R2, INPUT_DELAY 4, timebase 1
+                                                    after R2
+   partition channel                                first edge R4, INPUT_DELAY 5, timebase
+                                                    copy 3 after R4
+   reference crossing at the partition pins         2 edges after its ``crossing_valid``
+   reference used by an axis crossing               the last one held at the pins in an
+                                                    earlier cycle
+   update start                                     2 edges after the crossing arrives, or 4
+                                                    after the last start for a held one
+   state written                                    4 edges after the start
+   sampler stage 1 of a strobe first sampled at E   E + 4, which sees a state written at E + 4
+   strobe instant                                   256 (E - R0 - 1) - 128
+   ===============================================  ==========================================
+
+The edge at which a soft reset is released is not part of the interface,
+so the first crossing of each run is found by trial. Every crossing
+that arrives up to 150 cycles after the CONTROL write is tried, and the
+one whose words match longest is kept. All later words must then match.
+A run whose channel settings were moved away from their reset values
+while it ran is not compared. The model stops at an update that reads a
+gain entry that the run never wrote.
+
+3.4 Case files
 --------------
 
-Each run has four files, written as hexadecimal words with the word
+Each run has five files, written as hexadecimal words with the word
 count first. Their formats are given below.
 
 .. table:: Case file formats
@@ -168,6 +220,9 @@ count first. Their formats are given below.
                             true phase difference per axis (16 fraction bits), tolerance,
                             fringe-offset range, model error and age range
    ``.crossings``   64 bit  per reported crossing: axis, fit bound, newest sample, true instant
+   ``.channel``     64 bit  records by kind in bits 63:60: 3 hardware reset {R0, end},
+                            2 reference loss at the pins {first, last edge}, 1 axis crossing
+                            {axis, reset, arrival edge, instant} followed by its z
    ===============  ======  ===================================================================
 
 Actions are pinned to a cycle where the expected words depend on when
@@ -189,7 +244,10 @@ request with the status in bits 11:8. Every response word is compared
 under a mask, and a read of an unmapped address must return zero.
 ``pos_last`` must mark exactly every fourth word.
 
-4.2 Position words
+The K1 holding register is taken as cleared by the hardware reset,
+because the interface's reset rule clears every register of the block.
+
+4.2 Position flags
 ------------------
 
 Each group is matched to its strobe by its sequence number. Strobes
@@ -205,9 +263,20 @@ settled and not lost, settling whenever not running). Against the run,
 a word must be not valid until SETTLE_COUNT - 2 updates can have been
 made, and valid after SETTLE_COUNT + 2 updates. The uncertainty of two
 updates covers the latency of the CONTROL write. An axis held in soft
-reset or lost must report age 255.
+reset or lost must report age 255, and an axis held for two strobes in a
+row must report position 0.
 
-4.3 Position tolerance
+4.3 Exact positions
+-------------------
+
+Every word of a running axis that is not flagged lost is compared with
+the exact model of section 3.3. Its position field, its age and its
+dropped flag must be equal. A word before the first update of its run
+must carry position 0 and age 255. Words flagged lost are not compared,
+because the edge at which a loss holds the filter is known only to a
+cycle.
+
+4.4 Position tolerance
 ----------------------
 
 A position is compared with the true phase difference at the strobe
@@ -222,7 +291,7 @@ to 24 cycles before the strobe edge), plus 0.02 fringe. Of that, 0.006
 fringe covers the rounding of the fixed-point filter, and 0.014 fringe
 covers the model's floating-point filter and its approximate reference
 rate timing. The largest tolerance of a run is 0.03 fringe in
-``workload`` and 0.19 fringe in ``early_crossing``, where the phase
+``workload`` and 0.18 fringe in ``early_crossing``, where the phase
 bumps move single crossings by 0.9 sample.
 
 Because one word can hide a small systematic error, the mean of
@@ -230,28 +299,33 @@ Because one word can hide a small systematic error, the mean of
 cycle of uncompensated delay on the strobe path moves this mean by
 0.095 fringe at 12.6 MHz Doppler, and half a cycle moves it by 0.047.
 
-4.4 Timestamps
+4.5 Timestamps
 --------------
 
 A TIMESTAMPS action reads TIMESTAMP_INDEX and the entries just before
-it, and aligns them with the run's reported crossings. The timebase
-loads 1 at the second edge after the one that first sees ``rst_n``
-high, so the offset between a stamp and the bench's instant of the same
-sample is fixed. Every stamp must then lie within the fit bound of its
-true crossing plus 0.03 sample. The bound is the model's worst fit error
-at the beat frequency.
+it, or, for an axis held in soft reset, entries from 0 on with
+TIMESTAMP_INDEX at 0. The entries must equal the exact instants of
+consecutive crossings of the axis. Where a run drops crossings, later
+crossings may be skipped. The newest entry before TIMESTAMP_INDEX must
+belong to a crossing that arrived at most 120 cycles before the index
+was read. The generator checks that every instant of the exact model
+lies within the fit bound of its true crossing plus 0.03 sample, which
+is the bound that the specification states for the window built. It
+leaves out crossings within 8 samples of an amplitude change, a
+frequency breakpoint or a phase bump, where the beat is not a sine. The
+largest excess over the bound is 0.022 sample, in ``common_beat``.
 
-4.5 Counters
+4.6 Counters
 ------------
 
 TIMEBASE_LOW must count the cycles since the reset release to within
 the read latency, TIMEBASE_HIGH must be 0, two reads must differ by the
 cycles between them to within 4, and STROBE_SEQUENCE must equal the
-strobes taken so far. DROPPED must lie within the range the model gives
-for its holding-register rule, under either reading of a crossing that
-arrives in the cycle a held one starts.
+strobes taken so far. DROPPED must equal the count of the schedule rule
+of the specification, in which a crossing that arrives as the held one
+starts is held.
 
-4.6 Latency and rate figures
+4.7 Latency and rate figures
 ----------------------------
 
 The workload prints ``FIGURE latency_cycles`` as the sum of two parts,
@@ -272,62 +346,153 @@ over the strobes taken.
 5 Results
 =========
 
+5.1 Compiled simulator
+----------------------
+
 The results below were taken with the RTL of the repository at the time
 of writing, in the project's compiled simulator (Verilator 5.046), with
-the PDK's SRAM models and a behavioral stand-in for ``sg13g2_slgcp_1``
-in the bench's own build folder.
+the PDK's SRAM models and the zero-delay stand-in for ``sg13g2_slgcp_1``
+of the scan tests, in the bench's own build folder.
 
 .. table:: Results in the compiled simulator
 
-   ==================  =======  ==================================================================
+   ==================  =======  ===================================================================
    Run                 Result   Figures
-   ==================  =======  ==================================================================
-   ``workload``        pass     latency 25 cycles (limit 32), strobe rate 20.00 MHz, 2,084
-                                positions checked
-   ``hard_reset``      pass     815 groups of 816 strobes, one lost in the reset as allowed
-   ``soft_reset``      pass     2,003 positions checked
-   ``config``          pass     76 requests, 3 timestamp checks
-   ``backpressure``    pass     37 groups dropped, DROPPED_GROUPS 37
-   ``fit_sweep``       pass     8 timestamp checks, 3,446 positions checked
-   ``common_beat``     pass     207 positions checked, mean error 0.0002 fringe
-   ``doppler``         pass     1,803 positions checked
-   ``beat_lost``       pass     --
-   ``early_crossing``  pass     DROPPED 5 of 5 expected on axis 2, 0 on axis 3
-   ``reference_lost``  pass     --
-   ``dropout``         pass     --
-   ==================  =======  ==================================================================
+   ==================  =======  ===================================================================
+   ``workload``        pass     latency 25 cycles (limit 32), strobe rate 20.00 MHz, 2,492 words
+                                exact, 2,084 within tolerance
+   ``hard_reset``      pass     815 groups of 816 strobes, one lost in the reset as allowed; 980
+                                words exact; 64 timestamps kept through the reset
+   ``soft_reset``      pass     2,229 words exact, 2,003 within tolerance
+   ``config``          pass     126 requests, 3 timestamp checks, 112 words exact
+   ``backpressure``    pass     37 groups dropped, DROPPED_GROUPS 37; 2,204 words exact
+   ``fit_sweep``       pass     8 timestamp checks, 3,600 words exact, 3,446 within tolerance
+   ``common_beat``     pass     657 words exact, 207 within tolerance, mean error 0.0002 fringe
+   ``doppler``         pass     1,968 words exact, 1,803 within tolerance
+   ``beat_lost``       pass     1,984 words exact
+   ``early_crossing``  pass     DROPPED 5 on axis 2 and 4 on axis 1 as the schedule gives,
+                                0 on axis 3; 1,400 words exact
+   ``reference_lost``  pass     1,430 words exact
+   ``dropout``         pass     1,238 words exact, 371 of them on the saturating axis 0
+   ==================  =======  ===================================================================
 
-All twelve runs take about 1 s together after a build of about 10 s.
-The latency is one cycle above the specification's count of 24, because
-at a window of 2 the newest sample that enters the fit is y[n], one
-sample before the newest sample of the span.
+All twelve runs take about 1.3 s together after a build of about 10 s.
+The latency of 25 cycles equals the specification's count at
+FIT_WINDOW = 2.
 
 The bench was seen to fail on real faults while the RTL was written: a
 missing axis number in bits 15:14, IDENTIFICATION reporting a window of
 2 against cases made for 4, and a strobe instant moved by one cycle and
 by half a cycle in a copy of the strobe synchronizer (``doppler`` and
 ``workload`` fail on the mean check, ``common_beat`` rightly passes,
-since its phase does not move).
+since its phase does not move). A copy of the axis registers in which
+a write to another register inverts bit 23 of the K1 holding register
+fails ``config`` on four gain read-backs.
 
-In the four-state simulator every run fails (``tb/pending``). From the
-first valid word the position is unknown, because the first update of a
-run reads gain entry 255, which no run loads, and multiplies its unknown
-gains by the innovation that it has forced to zero. With entries 248 to
-255 loaded the workload passes there.
+5.2 Four-state simulator
+------------------------
+
+All twelve runs were also made in the project's four-state simulator,
+with the same SRAM and clock gate models and seed 1. Every run passes
+there, with the same figures as in section 5.1, and no compared
+position, flag or control output is unknown. The runs had all failed before the first
+update of a run was made to load the state without the gains, because
+that update read an unwritten gain entry and carried its unknown gains
+into the position. The bench therefore has no known misses.
+
+5.3 Mutants
+-----------
+
+The mutant check of the sign-off configuration was run on the bench of
+section 5.1 with four jobs. Its results are given below.
+
+.. table:: Mutant check
+
+   ================  ======  =====  ======================
+   Draw              Caught  Bar    Before exact checks
+   ================  ======  =====  ======================
+   all modules       27/30   26/30  18/30
+   control logic     19/20   14/20  18/20
+   ================  ======  =====  ======================
+
+The exact comparison of section 4.3 caught the small position and
+instant errors that the tolerance hid, in bits of the filter's drift
+and velocity saturation, of the strobe instant, of the sampler's
+interval and of a divider remainder. The register sweep of ``config``
+caught a decode that also wrote the reference HYSTERESIS on a
+coefficient write, and the K2 write after the reset of ``hard_reset``
+caught a K1 holding register that did not keep its cleared value. The
+second silent axis of ``beat_lost`` and the second burst of
+``early_crossing`` caught faults in the lost-crossing count and in the
+release of the holding register of axes 0 and 1. The survivors are
+listed below with the reason that no test of the bench sees them.
+
+.. table:: Surviving mutants
+
+   ===============================  ===================================================================
+   Mutant                           Reason
+   ===============================  ===================================================================
+   ``phase_meter.sv:73``,           The converter model takes its samples from the bench and not from
+   ``beat_p[0]`` inverted           the analog pins, so no bench of the digital design can see them.
+   ``kalman_filter.sv:146``,        The low 16 bits of ``{position, 16'd0}`` are zero, so a drift bit
+   drift bit 11 stuck at 1 in the   set to 1 never carries into bit 16 and changes only bits of the sum
+   prediction sum                   that are dropped.
+   ``timestamp_ram.sv:92``,         The bypass then also acts on a read of the entry last written
+   read and write stuck at 1 in     while no write is made. The write data register still holds
+   the same-entry bypass            exactly the word of that entry, so the read returns the same word.
+   ``period_accumulator.sv:50``,    The pin register holds the last reference crossing between
+   ``ref_valid`` stuck at 1 in the  crossings, so the load shows only for an axis crossing after a
+   reference instant (control)      soft reset and before the next reference crossing, which no run
+                                    makes while its words are compared.
+   ===============================  ===================================================================
+
+5.4 Coverage
+------------
+
+The coverage check reaches 1,042 of 1,051 lines (99.1%) and 464 of 471
+branches (98.5%), against a bar of 90% for each. The points not reached
+are listed below.
+
+.. table:: Points not reached
+
+   ====================================  ==================================================================
+   Point                                 Reason
+   ====================================  ==================================================================
+   ``axis.sv:70``, reset in              The functional bench holds ``test_mode`` low. The scan shift
+   ``test_mode``                         simulation drives it.
+   ``axis_registers.sv:146``, default    The decoder issues no write to a read-only or unmapped address.
+   of the register write
+   ``config_decoder.sv:221``, default    No state code lies outside the ten decoder states.
+   state
+   ``period_accumulator.sv:155``,        Crossings arrive in time order, so the interval from the last
+   negative crossing interval            accepted crossing is never negative.
+   ``reference_accumulator.sv:121``,     A span of eight reference periods of 8 samples or less needs a
+   saturated rate                        reference above the sample rate.
+   ``timebase.sv:22``, carry into the    It needs 2^24 cycles (125.8 ms). It was checked in a separate run
+   high half                             of 50 million cycles.
+   ``timestamp_ram.sv:109``, same-entry  No run reads a timestamp entry in the cycle of its write.
+   bypass
+   ====================================  ==================================================================
+
+5.3 Mutants and coverage
+------------------------
+
+MUTANTS
 
 6 Open items
 ============
 
 The items below are known and not yet covered.
 
-* The model's filter is floating point, so positions are compared with a
-  tolerance and not bit for bit. The unit models' fixed-point filter and
-  sampler can replace it, and the tolerance can then shrink.
+* Words flagged lost are not compared exactly, and neither are runs of
+  an axis whose channel settings were changed while it ran.
 * A reference beat that is swept continuously makes the reference rate
   lag by its eight-period span and its divider. ``common_beat`` therefore
-  steps the frequency and judges positions only from 300 cycles after
-  each step.
-* The mutant check and the gate-level runs have not been run on this
-  bench yet.
+  steps the frequency and judges positions against the true phase only
+  from 300 cycles after each step. The exact comparison covers every
+  word.
 * Offset trim and coefficient changes are written and read back, but
-  their effect on crossings is not judged.
+  their effect on crossings is judged only through the reset values.
+* No run reads a timestamp entry in the cycle in which it is written,
+  so the same-entry bypass of the timestamp buffer is not exercised.
+* The gate-level runs have not been made with this bench.

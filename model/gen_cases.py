@@ -13,8 +13,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from phase_meter import (FIT_WINDOW, UPDATE_READY_MAX, UPDATE_READY_MIN, QUANTIZATION_MARGIN,
-                         TOLERANCE_FLOOR, channel_crossings, gain_index, gain_table,
-                         reference_track, track_axis, newest_sample)
+                         TOLERANCE_FLOOR, channel_crossings, exact_block, gain_index, gain_table,
+                         reference_track, schedule_drops, track_axis, newest_sample)
 from stimulus import INSTANT_UNITS, SAMPLE_RATE_MHZ, Beat, worst_fit_error
 
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "bench")
@@ -25,6 +25,8 @@ OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
 
 SEND, TIMESTAMPS, FIGURES, END, DROPPED_FLAG, GROUP_DROPS, COUNTERS, DROPPED_RANGE = range(1, 9)
 WAIT_RESPONSE, IDLE_GAPS, PINNED = 1, 2, 4
+FROM_ENTRY_ZERO, DROPS_ALLOWED = 0x10, 0x20
+CROSSING_RECORD, LOST_RECORD, EPOCH_RECORD = 1, 2, 3
 
 CHECK_POSITION = 0x01
 EXPECT_INVALID = 0x02
@@ -44,6 +46,10 @@ TOP_OFFSET, TOP_HYSTERESIS, TOP_COEFFICIENT = 0x004, 0x005, 0x006
 TIMEBASE_LOW, TIMEBASE_HIGH, STROBE_SEQUENCE = 0x00A, 0x00B, 0x00C
 IDENTIFICATION_VALUE = 0x504D0000 + FIT_WINDOW
 
+RESET_COEFFICIENTS = [0xE7C, 0xEF6, 0x138, 0x2AC]
+CHANNEL_RESET = [0, 64] + RESET_COEFFICIENTS
+AXIS_RESET = [0, 0] + CHANNEL_RESET + [64, 0, 0]
+SWEEP_ENTRIES = range(240, 256)
 RESET_CYCLES = 10
 AXIS_WORD_CYCLES = 10
 TOP_WORD_CYCLES = 3
@@ -348,6 +354,93 @@ def row_words(rows):
     return words
 
 
+def fit_excess(run, epochs, axes):
+    """Largest distance of an exact instant from its true crossing beyond the fit bound.
+
+    Crossings within 8 samples of an amplitude change, a frequency
+    breakpoint or a phase bump are left out, because the beat is not a
+    sine there.
+    """
+    worst = 0.0
+    for axis in range(4):
+        beat = run.beats[axis + 1]
+        changes = [time for time, _ in beat.amplitude_points[1:]]
+        changes += [center for center, _, _ in beat.bumps] + list(beat.times[1:])
+        truth = np.array([time for _, time in beat.crossings(run.cycles)])
+        for epoch, _, instant, _ in axes[axis]:
+            time = instant / INSTANT_UNITS + epochs[epoch][0] + 1
+            if any(abs(time - change) < 8 for change in changes) or len(truth) == 0:
+                continue
+            nearest = float(truth[np.argmin(np.abs(truth - time))])
+            frequency = float(beat.rate(nearest)) * SAMPLE_RATE_MHZ
+            worst = max(worst, abs(time - nearest) - worst_fit_error(frequency, FIT_WINDOW, steps=64))
+    return worst
+
+
+def channel_words(run):
+    samples = [beat.samples(run.cycles) for beat in run.beats]
+    epochs, lost, axes = exact_block(samples, run.resets, run.cycles)
+    excess = fit_excess(run, epochs, axes)
+    if excess > TIMESTAMP_MARGIN:
+        raise RuntimeError(f"{run.name}: an exact instant lies {excess:.3f} sample beyond the fit bound")
+    words = []
+    for number, (origin, end) in enumerate(epochs):
+        words.append((EPOCH_RECORD << 60) | (number << 52) | (origin << 24) | end)
+    for number, first, last in lost:
+        words.append((LOST_RECORD << 60) | (number << 52) | (first << 24) | last)
+    for axis in range(4):
+        for number, arrival, instant, phase in axes[axis]:
+            words.append((CROSSING_RECORD << 60) | (axis << 58) | (number << 56) | (arrival << 32) | instant)
+            words.append(phase)
+    return words
+
+
+def loaded_entries(run, axis):
+    entries = set()
+    for action in run.actions:
+        if action[0] != "send":
+            continue
+        words = action[3]
+        request = words[0][0]
+        if request >> 28 != WRITE or (request >> 24) & 0xF != axis:
+            continue
+        address = (request >> 12) & 0xFFF
+        for k in range(1, min(len(words), (request & 0xFF) + 2)):
+            if (address + k - 1) & 1 and address + k - 1 >= GAIN:
+                entries.add((address + k - 1 - GAIN) >> 1)
+    return entries
+
+
+def unloaded_entries(run):
+    """Gain entries that running axes read but no write of the run has loaded."""
+    samples = [beat.samples(run.cycles) for beat in run.beats]
+    _, _, axes = exact_block(samples, run.resets, run.cycles)
+    missing = {}
+    for axis in range(4):
+        starts = [cycle for cycle, value in run.controls[axis] if value == 1]
+        if not starts:
+            continue
+        loaded = loaded_entries(run, axis)
+        used = set()
+        previous = None
+        for epoch, arrival, instant, _ in axes[axis]:
+            lost = any(low <= arrival <= until for low, _, until in run.lost[axis])
+            if previous is not None and arrival > starts[0] + 30 and previous[0] == epoch and not lost:
+                interval = (instant - previous[1]) & 0xFFFFFFFF
+                if interval < 24 * INSTANT_UNITS:
+                    used.add(min(max((interval - 1024) >> 4, 0), 255))
+            previous = (epoch, instant)
+        if used - loaded:
+            missing[axis] = sorted(used - loaded)
+    return missing
+
+
+def exact_arrivals(run, axis, start):
+    samples = [beat.samples(run.cycles) for beat in run.beats]
+    _, _, axes = exact_block(samples, run.resets, run.cycles)
+    return [arrival for _, arrival, _, _ in axes[axis] if arrival >= start]
+
+
 def crossing_words(run, all_crossings, present, measured):
     words = []
     for axis in range(4):
@@ -485,7 +578,11 @@ def hard_reset():
     run.read(TOP, IDENTIFICATION, [IDENTIFICATION_VALUE], cycle=first, flags=0)
     run.read(TOP, CAPTURE_STATUS, [(0x10000, 0)])
     for axis in range(4):
-        run.read(axis, CONTROL, [0, 0, 0, 64, (0, 0), (0, 0), (0, 0), (0, 0), 64, 0])
+        run.read(axis, CONTROL, AXIS_RESET)
+    for axis in range(4):
+        run.special(TIMESTAMPS, flags=axis | FROM_ENTRY_ZERO, length=16)
+        run.write(axis, GAIN + 2 * 254 + 1, [0x3C3C3C + axis])
+        run.read(axis, GAIN + 2 * 254, [0, 0x3C3C3C + axis])
 
     # axes stay in soft reset until the run bit is written again
     run.wait(run.clock + 300)
@@ -510,6 +607,7 @@ def soft_reset():
     run.control(2, 0, cycle=begin + 400)
     run.read(2, STATUS, [(0x1F, 0)])
     run.read(2, TIMESTAMP_INDEX, [0])
+    run.special(TIMESTAMPS, flags=2 | FROM_ENTRY_ZERO, length=16)
     low, _ = gain_range(run, 2, measured)
     table = gain_table()
     run.read(2, GAIN + 2 * low, list(table[low]) + list(table[low + 1]))
@@ -528,7 +626,7 @@ def soft_reset():
 
 
 def configuration():
-    run = Run("config", 6600, 4)
+    run = Run("config", 9400, 4)
     fixed_beats(run, [20.0, 22.0, 18.0, 20.0])
     run.strobe_train(RESET_CYCLES + 12, run.cycles - 120, rate_mhz=5.0)
     run.unchecked[3] = True
@@ -542,6 +640,39 @@ def configuration():
         run.read(axis, CONTROL, [0, 0, 0, 64, (0, 0), (0, 0), (0, 0), (0, 0), 64, 0, 0])
     run.write(TOP, REFERENCE_STATUS, [0x2])
     run.read(TOP, REFERENCE_STATUS, [(0x3, 0)])
+
+    # a K2 write with no K1 since the reset takes the cleared holding register
+    for axis in range(4):
+        run.write(axis, GAIN + 2 * SWEEP_ENTRIES[0] - 3, [0x5A5A5A])
+        run.read(axis, GAIN + 2 * SWEEP_ENTRIES[0] - 4, [0, 0x5A5A5A])
+
+    # distinct values in every writable register and gain word of the held axes
+    for axis in range(4):
+        run.write(axis, CONTROL, [0xFFFFFFFE])
+        offset = (0x5A0 if axis % 2 == 0 else 0xA60) + axis
+        hysteresis = 0x731 + 3 * axis
+        coefficients = [0x5F0 + 0x20 * k + 0x3 * axis for k in range(3)] + [0x7F0 + axis]
+        settle = 0x1234 + 0x101 * axis
+        written = [offset, hysteresis] + coefficients + [settle]
+        run.write(axis, OFFSET, [value | 0xA5A5F000 for value in written[:6]] + [settle | 0x5A5A0000])
+        run.read(axis, CONTROL, [0, 0] + written + [0, 0])
+        words = []
+        for entry in SWEEP_ENTRIES:
+            words.append(0x800000 | ((entry * 0x1357 + axis * 0x2468) & 0x7FFFFF))
+            words.append(0x800000 | ((entry * 0x2C1B + axis * 0x0F0F) & 0x7FFFFF))
+        run.write(axis, GAIN + 2 * SWEEP_ENTRIES[0], [w | 0xFF000000 for w in words])
+        run.read(axis, GAIN + 2 * SWEEP_ENTRIES[0], words)
+        run.write(axis, OFFSET, CHANNEL_RESET + [64])
+
+        # K1 stays held across a write to another register
+        entry = SWEEP_ENTRIES[0] - 1
+        held = 0xC0FFEE ^ (axis << 4)
+        run.write(axis, GAIN + 2 * entry, [held])
+        run.write(axis, OFFSET, [0])
+        run.write(axis, GAIN + 2 * entry + 1, [0x81234 + axis])
+        run.read(axis, GAIN + 2 * entry, [held, 0x81234 + axis])
+    run.write(TOP, TOP_OFFSET, CHANNEL_RESET)
+    run.read(TOP, IDENTIFICATION, [IDENTIFICATION_VALUE, (0x10000, 0), 0, (0x1, 0)] + CHANNEL_RESET)
 
     # register write and read back, unused bits read zero
     run.write(3, OFFSET, [0xFFFFF123, 0xFFFFFFFF])
@@ -722,9 +853,26 @@ def beat_lost():
     fixed_beats(run, [21.0, 15.0, 24.0, 28.0])
     run.strobe_train(RESET_CYCLES + 12, run.cycles - 120)
     set_up(run, quick_measure(run), settle=16)
+
+    # The last crossing before axis 0 fades comes early and reads entry 29.
+    load_gains(run, 0, 26, 32)
     start_axes(run)
     gap_start = run.clock + 600
     gap_stop = gap_start + 400
+
+    # axis 0 silent for a short while, cleared and restarted before axis 2 goes
+    quiet_start = run.clock + 250
+    quiet_stop = quiet_start + 120
+    quiet = run.beats[1]
+    quiet.amplitude_at(quiet_start, 1000).amplitude_at(quiet_start + 3, 0).amplitude_at(quiet_stop, 0)
+    quiet.amplitude_at(quiet_stop + 3, 1000)
+    quiet_clear = quiet_stop + 150
+    run.lost[0].append((quiet_start, quiet_start + 80, quiet_clear))
+    status_read(run, 0, 0x05, 0x05, cycle=quiet_stop + 60)
+    run.control(0, 0, cycle=quiet_clear)
+    run.control(0, 1)
+
+    # axis 2 silent for long
     lost = run.beats[3]
     lost.amplitude_at(gap_start, 1000).amplitude_at(gap_start + 3, 0).amplitude_at(gap_stop, 0)
     lost.amplitude_at(gap_stop + 3, 1000)
@@ -741,62 +889,45 @@ def beat_lost():
 
 
 def early_crossing():
-    run = Run("early_crossing", 5000, 10)
+    run = Run("early_crossing", 6000, 10)
     fixed_beats(run, [18.0, 22.0, 30.0, 32.6])
 
     # axis 3: single crossings delayed so that the next one follows 3 cycles later
     beat = run.beats[4]
     rate = beat.rates[0]
-    for fringe in range(int(beat.phase(1500)), int(beat.phase(4700)), 11):
+    for fringe in range(int(beat.phase(1500)), int(beat.phase(5700)), 11):
         center = (fringe - beat.start_phase) / rate
         if 0.15 <= center % 1.0 <= 0.85:
             beat.bump(center, -0.9 * rate, 2.2)
     run.strobe_train(RESET_CYCLES + 12, run.cycles - 120)
+    run.gain_extra[1] = (0, 64)
     run.gain_extra[2] = (0, 64)
     run.gain_extra[3] = (0, 16)
-    set_up(run, quick_measure(run), axes=(0, 1, 3), settle=16)
-    run.settle[2] = 200
-    run.write(2, SETTLE_COUNT, [200])
-    load_gains(run, 2, 0, 64)
+    set_up(run, quick_measure(run), axes=(0, 1, 2, 3), settle=16)
+    for axis in (1, 2):
+        run.settle[axis] = 200
+        run.write(axis, SETTLE_COUNT, [200])
     start_axes(run)
 
-    # axis 2: a burst at 3 samples a period while it is still settling
+    # axes 2 and then 1: a burst at 3 samples a period while still settling
     begin = run.clock + 120
-    burst = run.beats[3]
-    burst.hold_until(begin).ramp_to(begin + 10, 40.0).hold_until(begin + 110)
-    burst.ramp_to(begin + 120, 30.0)
-    run.no_drop_check[2].append((begin - 10, begin + 400))
-    run.offset_free[2] = True
-    low, high = burst_drops(quick_measure(run)[3], begin)
-    run.special(DROPPED_FLAG, flags=0x4)
-    run.special(DROPPED_RANGE, flags=2, length=1, payload=[(high << 16) | low], cycle=begin + 300)
+    counts = []
+    for axis, at, after in ((2, begin, 30.0), (1, begin + 200, 22.0)):
+        burst = run.beats[axis + 1]
+        burst.hold_until(at).ramp_to(at + 10, 40.0).hold_until(at + 110)
+        burst.ramp_to(at + 120, after)
+        run.no_drop_check[axis].append((at - 10, at + 400))
+        run.offset_free[axis] = True
+    for axis, at in ((2, begin), (1, begin + 200)):
+        counts.append(schedule_drops(exact_arrivals(run, axis, at - 60)))
+    run.special(DROPPED_FLAG, flags=0x6)
+    run.special(DROPPED_RANGE, flags=2, length=1, payload=[(counts[0] << 16) | counts[0]], cycle=begin + 500)
+    run.special(DROPPED_RANGE, flags=1, length=1, payload=[(counts[1] << 16) | counts[1]])
     run.read(3, DROPPED, [0], cycle=run.cycles - 300)
     for axis in range(4):
         status_read(run, axis, 0x1F, 0x03)
     finish(run)
     return run
-
-
-def burst_drops(crossings, start):
-    """Dropped crossings for both readings of an arrival on the cycle a held one starts."""
-    arrivals = sorted(set(n for _, _, n in crossings if n >= start))
-    counts = []
-    for same_cycle_frees in (True, False):
-        last_start, held, dropped = -100, False, 0
-        for cycle in range(arrivals[0], arrivals[-1] + 8):
-            freed = False
-            if held and cycle >= last_start + 4:
-                last_start, held, freed = cycle, False, True
-            if cycle not in arrivals:
-                continue
-            if not held and cycle >= last_start + 4:
-                last_start = cycle
-            elif not held and (same_cycle_frees or not freed):
-                held = True
-            else:
-                dropped += 1
-        counts.append(dropped)
-    return min(counts), max(counts)
 
 
 def reference_lost():
@@ -809,7 +940,7 @@ def reference_lost():
     gap_stop = gap_start + 67
     run.beats[0].amplitude_at(gap_start, 1000).amplitude_at(gap_start + 2, 0)
     run.beats[0].amplitude_at(gap_stop, 0).amplitude_at(gap_stop + 2, 1000)
-    clear = gap_stop + 500
+    clear = gap_stop + 1400
     for axis in range(4):
         run.lost[axis].append((gap_start, gap_start + 80, clear))
     run.read(TOP, REFERENCE_STATUS, [(0x3, 0x3)], cycle=gap_start + 50)
@@ -829,11 +960,23 @@ def reference_lost():
 
 def dropout():
     run = Run("dropout", 5000, 12)
-    fixed_beats(run, [19.0, 20.0, 25.0, 32.6])
+    fixed_beats(run, [26.0, 20.0, 25.0, 32.6])
     run.strobe_train(RESET_CYCLES + 12, run.cycles - 120)
     run.gain_extra[1] = (248, 255)
     run.gain_extra[3] = (248, 255)
-    set_up(run, quick_measure(run), settle=16)
+    measured = quick_measure(run)
+    set_up(run, measured, settle=16)
+
+    # Crossings at the edges of a dropout move by up to 2 samples, so their
+    # intervals read entries well above those of the steady beat.
+    load_gains(run, 3, 4, 40)
+
+    # axis 0: K1 above one half and the largest K2, never settled
+    run.unchecked[0] = True
+    run.settle[0] = 0xFFFF
+    run.write(0, SETTLE_COUNT, [0xFFFF])
+    low, high = gain_range(run, 0, measured)
+    run.write(0, GAIN + 2 * low, [0x900000, 0xFFFFFF] * (high - low + 1))
     start_axes(run)
     first_lost = run.clock + 500
     clear = first_lost + 700
@@ -845,8 +988,9 @@ def dropout():
     for axis in (1, 3):
         run.control(axis, 0, cycle=clear if axis == 1 else None)
         run.control(axis, 1)
-    for axis in range(4):
-        status_read(run, axis, 0x1F, 0x03, cycle=run.cycles - 300)
+    status_read(run, 0, 0x1F, 0x01, cycle=run.cycles - 300)
+    for axis in range(1, 4):
+        status_read(run, axis, 0x1F, 0x03)
     finish(run)
     return run
 
@@ -886,6 +1030,10 @@ def write_run(run):
     write_hex(base + ".actions", action_words(run))
     write_hex(base + ".strobes", row_words(rows))
     write_hex(base + ".crossings", crossing_words(run, all_crossings, present, measured))
+    write_hex(base + ".channel", channel_words(run))
+    missing = unloaded_entries(run)
+    if missing:
+        print(f"{run.name}: gain entries read but not loaded {missing}")
     checked = sum(1 for row in rows for item in row["axes"] if item["code"] & CHECK_POSITION)
     worst = max((item["tolerance"] for row in rows for item in row["axes"]), default=0.0)
     unsure = [sum(1 for m in marks if m == 0) for marks in present]

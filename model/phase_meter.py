@@ -7,7 +7,9 @@ import math
 
 import numpy as np
 
+import axis as axis_model
 import beat_channel
+import top as top_model
 from stimulus import INSTANT_UNITS, SAMPLE_RATE_MHZ, worst_fit_error
 
 # The window the design is built with, as IDENTIFICATION reports it
@@ -177,6 +179,127 @@ def track_axis(axis_crossings, reference, start_cycle, table):
 def reference_track(reference_crossings):
     return {"times": np.array([c[1] for c in reference_crossings]),
             "fringes": np.array([c[0] for c in reference_crossings], dtype=float)}
+
+
+# ------------------------------------------------------------------
+# Bit-exact channels and reference
+# ------------------------------------------------------------------
+
+# Edges are counted as the bench counts them, from R0 of each hardware
+# reset (the first edge that samples rst_n high).
+REFERENCE_INPUT_DELAY = 4
+PARTITION_INPUT_DELAY = 5
+REFERENCE_FIRST_EDGE = 2
+PARTITION_FIRST_EDGE = 4
+REFERENCE_TIMEBASE_START = 1
+PARTITION_TIMEBASE_START = 3
+
+
+def channel_reports(samples, first_edge, stop_edge, input_delay, timebase_start, valid_from):
+    """(arrival edge, instant) of every crossing of a channel that is never cleared.
+
+    The channel's logic runs from first_edge, and crossing_valid is high in
+    the cycle after the arrival edge.  A partition's channel, once its soft
+    reset is released, reports the same crossings from its first one on.
+    """
+    config = beat_channel.Config()
+    edges = []
+    for edge in range(first_edge, stop_edge):
+        index = edge - input_delay
+        edges.append({"sample_valid": int(edge - first_edge >= valid_from),
+                      "sample_data": int(samples[index]) & 0xFFF if index >= 0 else 0,
+                      "clear": 0, "config": config})
+    outputs = beat_channel.run(edges, FIT_WINDOW, input_delay, timebase_start)
+    return [(first_edge + c, value) for c, value in enumerate(outputs) if value is not None]
+
+
+def reference_events(reports, first_edge, stop_edge):
+    """ref_ fields as a partition's pin registers hold them.
+
+    Returns (events, lost): events holds (edge, instant, count, rate) for
+    every ref_valid, and lost holds (first, last) edge ranges of ref_lost.
+    A value is held in the cycle after its edge.
+    """
+    accumulator = top_model.ReferenceAccumulator()
+    arrivals = dict(reports)
+    events, lost, since = [], [], None
+    for edge in range(first_edge, stop_edge):
+        instant = arrivals.get(edge - 1)
+        accumulator.step(int(instant is not None), instant or 0)
+        valid, ref_instant, count, rate, ref_lost = accumulator.outputs()
+        pin = edge + 1
+        if valid:
+            events.append((pin, ref_instant, count, rate))
+        if ref_lost and since is None:
+            since = pin
+        elif not ref_lost and since is not None:
+            lost.append((since, pin - 1))
+            since = None
+    if since is not None:
+        lost.append((since, stop_edge))
+    return events, lost
+
+
+def axis_phases(reports, events):
+    """(arrival, instant, z) of each axis crossing, z with the fringe count
+    taken from the first crossing after the hardware reset.
+
+    The accumulator takes the last reference crossing that reached its pin
+    register in an earlier cycle.  The fringe count of a run starts
+    elsewhere, but the first update removes any whole-fringe offset.
+    """
+    result = []
+    latest = -1
+    for count, (arrival, instant) in enumerate(reports, start=1):
+        while latest + 1 < len(events) and events[latest + 1][0] < arrival:
+            latest += 1
+        ref_instant, ref_count, rate = events[latest][1:] if latest >= 0 else (0, 0, 0)
+        interval = axis_model.reference_interval(instant, ref_instant)
+        phase = axis_model.phase(count & 0xFFFFFF, ref_count, interval, rate)
+        result.append((arrival, instant, phase))
+    return result
+
+
+def exact_block(sample_sets, resets, cycles):
+    """Crossings of every axis and the reference loss, for each hardware reset.
+
+    sample_sets holds the converter samples of the reference and the four
+    axes, resets the (low, high) stimulus ranges of rst_n.  Returns
+    (epochs, lost, axes): epochs lists (R0, end), lost lists (epoch, first,
+    last) and axes[a] lists (epoch, arrival, instant, z).
+    """
+    epochs = []
+    for number, (low, high) in enumerate(resets):
+        end = resets[number + 1][0] if number + 1 < len(resets) else cycles
+        epochs.append((high, end))
+    lost_ranges = []
+    axes = [[] for _ in range(4)]
+    for number, (origin, end) in enumerate(epochs):
+        reference = channel_reports(sample_sets[0], origin + REFERENCE_FIRST_EDGE, end,
+                                    REFERENCE_INPUT_DELAY, REFERENCE_TIMEBASE_START, 1)
+        events, lost = reference_events(reference, origin + REFERENCE_FIRST_EDGE, end)
+        lost_ranges.extend((number, first, last) for first, last in lost)
+        for axis in range(4):
+            reports = channel_reports(sample_sets[axis + 1], origin + PARTITION_FIRST_EDGE, end,
+                                      PARTITION_INPUT_DELAY, PARTITION_TIMEBASE_START, 0)
+            axes[axis].extend((number,) + item for item in axis_phases(reports, events))
+    return epochs, lost_ranges, axes
+
+
+def schedule_drops(arrivals):
+    """Crossings dropped by the update schedule, from the arrival edges of a run."""
+    last_start, held, dropped = -100, False, 0
+    for arrival in arrivals:
+        start = arrival + 2
+        if held and last_start + 4 <= start:
+            last_start, held = last_start + 4, False
+        if not held and start >= last_start + 4:
+            last_start = start
+        elif not held:
+            held = True
+        else:
+            dropped += 1
+    return dropped
 
 
 # ------------------------------------------------------------------

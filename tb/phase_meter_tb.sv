@@ -14,6 +14,7 @@ module phase_meter_tb;
   localparam int ACTION_DEPTH   = 16384;
   localparam int ROW_DEPTH      = 32768;
   localparam int CROSSING_DEPTH = 8192;
+  localparam int CHANNEL_DEPTH  = 65536;
   localparam int ROW_WORDS      = 11;
   localparam string CASES       = "tests/cases/bench/";
 
@@ -21,24 +22,33 @@ module phase_meter_tb;
   logic [63:0] actions  [0:ACTION_DEPTH - 1];
   logic [63:0] rows     [0:ROW_DEPTH - 1];
   logic [63:0] crossings[0:CROSSING_DEPTH - 1];
+  logic [63:0] channel  [0:CHANNEL_DEPTH - 1];
 
   int stimulus_count;
   int action_count;
   int row_count;
   int crossing_count;
+  int channel_count;
 
   // action kinds and flags
-  localparam int SEND          = 1;
-  localparam int TIMESTAMPS    = 2;
-  localparam int FIGURES       = 3;
-  localparam int END           = 4;
-  localparam int DROPPED_FLAG  = 5;
-  localparam int GROUP_DROPS   = 6;
-  localparam int COUNTERS      = 7;
-  localparam int DROPPED_RANGE = 8;
-  localparam int WAIT_RESPONSE = 1;
-  localparam int IDLE_GAPS     = 2;
-  localparam int PINNED        = 4;
+  localparam int SEND            = 1;
+  localparam int TIMESTAMPS      = 2;
+  localparam int FIGURES         = 3;
+  localparam int END             = 4;
+  localparam int DROPPED_FLAG    = 5;
+  localparam int GROUP_DROPS     = 6;
+  localparam int COUNTERS        = 7;
+  localparam int DROPPED_RANGE   = 8;
+  localparam int WAIT_RESPONSE   = 1;
+  localparam int IDLE_GAPS       = 2;
+  localparam int PINNED          = 4;
+  localparam int FROM_ENTRY_ZERO = 16;
+  localparam int DROPS_ALLOWED   = 32;
+
+  // records of the channel file
+  localparam int CROSSING_RECORD = 1;
+  localparam int LOST_RECORD     = 2;
+  localparam int EPOCH_RECORD    = 3;
 
   // per-axis expectation bits of a strobe row
   localparam int CHECK_POSITION  = 8'h01;
@@ -66,6 +76,20 @@ module phase_meter_tb;
   localparam int  MEAN_LIMIT      = 1311;
   localparam int  FIFO_GROUPS_MIN = 126;
   localparam int  FIFO_GROUPS_MAX = 134;
+
+  // exact model
+  localparam int  LIST_DEPTH       = 16384;
+  localparam int  LOG_DEPTH        = 1024;
+  localparam int  EPOCH_DEPTH      = 64;
+  localparam int  SIM_DEPTH        = 8192;
+  localparam int  NEVER            = 1 << 30;
+  localparam int  FIRST_WINDOW     = 150;
+  localparam int  RANKING_SPAN     = 500;
+  localparam int  GAIN_MARGIN      = 16;
+  localparam int  LOST_GAP         = 26;
+  localparam int  REFERENCE_SETTLE = 1500;
+  localparam int  HALF_FRINGE      = 32768;
+  localparam logic [11:0] SETTING_RESET [0:5] = '{12'h000, 12'h040, 12'hE7C, 12'hEF6, 12'h138, 12'h2AC};
 
   // ----------------------------------------------------------------
   // Design
@@ -185,6 +209,59 @@ module phase_meter_tb;
   int     counter_epoch = -1;
   int     axis_first[0:4];
 
+  // words as received, for the exact check at the end
+  logic [63:0] received_word[0:2047][0:3];
+  bit          received_seen[0:2047][0:3];
+
+  // hardware resets, reference loss at the partition pins, crossings by axis
+  int          hard_origin[0:7];
+  int          hard_count = 0;
+  int          lost_epoch[0:63];
+  int          lost_first[0:63];
+  int          lost_last[0:63];
+  int          lost_count = 0;
+  int          list_first[0:4];
+  int          list_epoch[0:LIST_DEPTH - 1];
+  int          list_arrival[0:LIST_DEPTH - 1];
+  logic [31:0] list_instant[0:LIST_DEPTH - 1];
+  logic [39:0] list_phase[0:LIST_DEPTH - 1];
+
+  // register shadows from the words the bench has sent; index 4 is the top
+  bit          shadow_run[0:3];
+  logic [15:0] shadow_settle[0:3];
+  logic [23:0] shadow_k1_hold[0:3];
+  logic [11:0] shadow_setting[0:4][0:5];
+  bit          setting_moved[0:4];
+  int          setting_restored[0:4];
+  int          gain_log_count[0:3];
+  int          gain_log_edge[0:4 * LOG_DEPTH - 1];
+  int          gain_log_entry[0:4 * LOG_DEPTH - 1];
+  logic [47:0] gain_log_value[0:4 * LOG_DEPTH - 1];
+
+  // run epochs, from the CONTROL write that starts an axis to the one that stops it
+  int          epoch_count = 0;
+  int          epoch_axis[0:EPOCH_DEPTH - 1];
+  int          epoch_start[0:EPOCH_DEPTH - 1];
+  int          epoch_end[0:EPOCH_DEPTH - 1];
+  int          epoch_settle[0:EPOCH_DEPTH - 1];
+  bit          epoch_usable[0:EPOCH_DEPTH - 1];
+  int          epoch_open[0:3];
+
+  // one simulated run epoch
+  int          schedule_count;
+  int          schedule_index[0:SIM_DEPTH - 1];
+  int          schedule_start[0:SIM_DEPTH - 1];
+  int          schedule_interval[0:SIM_DEPTH - 1];
+  int          drop_count;
+  int          drop_arrival[0:SIM_DEPTH - 1];
+  int          state_count;
+  int          state_written[0:SIM_DEPTH - 1];
+  longint      state_position[0:SIM_DEPTH - 1];
+  longint      state_velocity[0:SIM_DEPTH - 1];
+  logic [31:0] state_instant[0:SIM_DEPTH - 1];
+  int          exact_until;
+  int          exact_words = 0;
+
   // ----------------------------------------------------------------
   // Reporting
   // ----------------------------------------------------------------
@@ -246,6 +323,157 @@ module phase_meter_tb;
   endfunction
 
   // ----------------------------------------------------------------
+  // Channel file
+  // ----------------------------------------------------------------
+
+  task automatic read_channel();
+    int listed;
+    listed = 0;
+    for (int axis = 0; axis <= 4; axis++)
+      list_first[axis] = -1;
+    for (int k = 1; k <= channel_count; k++) begin
+      logic [63:0] word;
+      word = channel[k];
+      case (int'(word[63:60]))
+        EPOCH_RECORD: begin
+          hard_origin[hard_count] = int'(word[47:24]);
+          hard_count++;
+        end
+        LOST_RECORD: begin
+          lost_epoch[lost_count] = int'(word[55:52]);
+          lost_first[lost_count] = int'(word[47:24]);
+          lost_last[lost_count]  = int'(word[23:0]);
+          lost_count++;
+        end
+        CROSSING_RECORD: begin
+          int axis;
+          axis = int'(word[59:58]);
+          if (list_first[axis] < 0)
+            list_first[axis] = listed;
+          list_epoch[listed]   = int'(word[57:56]);
+          list_arrival[listed] = int'(word[55:32]);
+          list_instant[listed] = word[31:0];
+          list_phase[listed]   = channel[k + 1][39:0];
+          listed++;
+          k++;
+        end
+        default: ;
+      endcase
+    end
+    list_first[4] = listed;
+    for (int axis = 3; axis >= 0; axis--)
+      if (list_first[axis] < 0)
+        list_first[axis] = list_first[axis + 1];
+  endtask
+
+  function automatic int origin_of(int cycle);
+    int origin;
+    origin = hard_origin[0];
+    for (int k = 1; k < hard_count; k++)
+      if (hard_origin[k] <= cycle)
+        origin = hard_origin[k];
+    return origin;
+  endfunction
+
+  function automatic int hard_epoch_of(int cycle);
+    int number;
+    number = 0;
+    for (int k = 1; k < hard_count; k++)
+      if (hard_origin[k] <= cycle)
+        number = k;
+    return number;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Register shadows
+  // ----------------------------------------------------------------
+
+  task automatic reset_shadows();
+    for (int axis = 0; axis < 4; axis++) begin
+      shadow_run[axis]     = 1'b0;
+      shadow_settle[axis]  = 16'd64;
+      shadow_k1_hold[axis] = 24'd0;
+    end
+    for (int unit = 0; unit <= 4; unit++) begin
+      for (int k = 0; k < 6; k++)
+        shadow_setting[unit][k] = SETTING_RESET[k];
+      setting_moved[unit]    = 1'b0;
+      setting_restored[unit] = -NEVER;
+    end
+  endtask
+
+  // a word of a write request, as the bench sent it
+  task automatic note_request_word(logic [31:0] header_word, int index, logic [31:0] data);
+    int target;
+    int address;
+    if (index == 0 || header_word[31:28] != WRITE || index - 1 > int'(header_word[7:0]))
+      return;
+    target  = int'(header_word[27:24]);
+    address = int'(header_word[23:12]) + index - 1;
+    if (address > 12'hFFF)
+      return;
+    if (target < 4)
+      note_axis_write(target, address, data);
+    else if (target == 4 && address >= 4 && address <= 9)
+      note_setting(4, address - 4, data);
+  endtask
+
+  task automatic note_axis_write(int axis, int address, logic [31:0] data);
+    if (address == 0)
+      note_control(axis, data[0]);
+    else if (address >= 2 && address <= 7)
+      note_setting(axis, address - 2, data);
+    else if (address == 8)
+      shadow_settle[axis] = data[15:0];
+    else if (address >= 12'h200 && address <= 12'h3FF) begin
+      if (address[0] == 1'b0)
+        shadow_k1_hold[axis] = data[23:0];
+      else if (gain_log_count[axis] < LOG_DEPTH) begin
+        gain_log_edge[axis * LOG_DEPTH + gain_log_count[axis]]  = edge_count;
+        gain_log_entry[axis * LOG_DEPTH + gain_log_count[axis]] = (address - 12'h200) >> 1;
+        gain_log_value[axis * LOG_DEPTH + gain_log_count[axis]] = {data[23:0], shadow_k1_hold[axis]};
+        gain_log_count[axis]++;
+      end
+    end
+  endtask
+
+  // channel settings, which the model's crossings take at their reset values
+  task automatic note_setting(int unit, int index, logic [31:0] data);
+    bit moved;
+    shadow_setting[unit][index] = (index == 1) ? {1'b0, data[10:0]} : data[11:0];
+    moved = 1'b0;
+    for (int k = 0; k < 6; k++)
+      if (shadow_setting[unit][k] != SETTING_RESET[k])
+        moved = 1'b1;
+    if (setting_moved[unit] && !moved)
+      setting_restored[unit] = edge_count;
+    setting_moved[unit] = moved;
+    if (moved)
+      for (int axis = 0; axis < 4; axis++)
+        if (epoch_open[axis] >= 0 && (unit == 4 || unit == axis) && epoch_end[epoch_open[axis]] > edge_count)
+          epoch_end[epoch_open[axis]] = edge_count;
+  endtask
+
+  task automatic note_control(int axis, bit run);
+    if (run && !shadow_run[axis] && epoch_count < EPOCH_DEPTH) begin
+      epoch_axis[epoch_count]   = axis;
+      epoch_start[epoch_count]  = edge_count;
+      epoch_end[epoch_count]    = NEVER;
+      epoch_settle[epoch_count] = int'(shadow_settle[axis]);
+      epoch_usable[epoch_count] = !setting_moved[axis] && !setting_moved[4] &&
+                                  setting_restored[axis] < edge_count - 20 &&
+                                  setting_restored[4] < edge_count - REFERENCE_SETTLE;
+      epoch_open[axis] = epoch_count;
+      epoch_count++;
+    end else if (!run && shadow_run[axis] && epoch_open[axis] >= 0) begin
+      if (epoch_end[epoch_open[axis]] > edge_count)
+        epoch_end[epoch_open[axis]] = edge_count;
+      epoch_open[axis] = -1;
+    end
+    shadow_run[axis] = run;
+  endtask
+
+  // ----------------------------------------------------------------
   // Clock, stimulus and watchdog
   // ----------------------------------------------------------------
 
@@ -278,7 +506,13 @@ module phase_meter_tb;
       error_samples[axis] = 0;
       checked_words[axis] = 0;
       dropped_seen[axis] = 0;
+      epoch_open[axis] = -1;
+      gain_log_count[axis] = 0;
     end
+    for (int row = 0; row < 2048; row++)
+      for (int axis = 0; axis < 4; axis++)
+        received_seen[row][axis] = 1'b0;
+    reset_shadows();
     trace = $test$plusargs("trace");
 
     // case files
@@ -286,15 +520,23 @@ module phase_meter_tb;
     $readmemh({CASES, test_name, ".actions"}, actions);
     $readmemh({CASES, test_name, ".strobes"}, rows);
     $readmemh({CASES, test_name, ".crossings"}, crossings);
+    $readmemh({CASES, test_name, ".channel"}, channel);
     stimulus_count = int'(stimulus[0]);
     action_count   = int'(actions[0]);
     row_count      = int'(rows[0]) / ROW_WORDS;
     crossing_count = int'(crossings[0]);
+    channel_count  = int'(channel[0]);
     if (stimulus[0] === 'x || stimulus_count < 100 || stimulus_count >= STIMULUS_DEPTH) begin
       $display("ERROR no stimulus for run %s", test_name);
       $display("BENCH FAIL");
       $finish;
     end
+    if (channel[0] === 'x || channel_count < 1 || channel_count >= CHANNEL_DEPTH) begin
+      $display("ERROR no channel file for run %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    read_channel();
     for (int axis = 0; axis <= 4; axis++) begin
       axis_first[axis] = crossing_count + 1;
       for (int k = crossing_count; k >= 1; k--)
@@ -533,6 +775,10 @@ module phase_meter_tb;
     running   = word[8];
     age       = int'(word[7:0]);
     where     = $sformatf("strobe %0d (edge %0d) axis %0d", row, row_edge(row), axis);
+    if (row < 2048) begin
+      received_word[row][axis] = word;
+      received_seen[row][axis] = 1'b1;
+    end
 
     if ($isunknown(word[23:0]))
       fail($sformatf("%s: unknown flags %06x", where, word[23:0]));
@@ -654,7 +900,8 @@ module phase_meter_tb;
     for (int k = 0; k < length; k++) begin
       if (gaps && ($urandom % 4) == 0) begin
         cfg_valid = 1'b0;
-        @(negedge clk);
+        repeat (1 + $urandom % 6)
+          @(negedge clk);
       end
       cfg_valid = 1'b1;
       cfg_data  = actions[first + k][31:0];
@@ -667,6 +914,7 @@ module phase_meter_tb;
           return;
         end
       end while (cfg_ready !== 1'b1);
+      note_request_word(actions[first][31:0], k, actions[first + k][31:0]);
       @(negedge clk);
     end
     cfg_valid = 1'b0;
@@ -839,8 +1087,13 @@ module phase_meter_tb;
       response_length = 0;
       group_fill = 0;
       group_first_seen = -1;
-      for (int axis = 0; axis < 4; axis++)
+      for (int axis = 0; axis < 4; axis++) begin
         offset_known[axis] = 1'b0;
+        if (epoch_open[axis] >= 0 && epoch_end[epoch_open[axis]] > edge_count)
+          epoch_end[epoch_open[axis]] = edge_count;
+        epoch_open[axis] = -1;
+      end
+      reset_shadows();
     end
   end
 
@@ -859,21 +1112,18 @@ module phase_meter_tb;
   // Special checks
   // ----------------------------------------------------------------
 
-  task automatic check_timestamps(int axis, int entries);
+  task automatic check_timestamps(int flags, int entries);
     bit ok;
+    int axis;
     int index;
-    logic [31:0] stamps[0:255];
+    int index_edge;
     int gathered;
     int first;
-    int list[0:4095];
-    int listed;
-    int chosen;
-    longint offset;
-    longint worst;
-    longint chosen_worst;
-    longint expected_offset;
-    int index_edge;
+    int matched_from;
+    int newest;
+    logic [31:0] stamps[0:255];
 
+    axis = flags & 3;
     read_registers(axis[3:0], TIMESTAMP_INDEX, 1, ok);
     if (!ok) begin
       fail($sformatf("axis %0d: TIMESTAMP_INDEX read failed", axis));
@@ -881,10 +1131,12 @@ module phase_meter_tb;
     end
     index = int'(captured[1][7:0]);
     index_edge = edge_count;
+    if ((flags & FROM_ENTRY_ZERO) && index != 0)
+      fail($sformatf("axis %0d: TIMESTAMP_INDEX %0d while held", axis, index));
 
     // oldest first, split where the address would run past the buffer
     gathered = 0;
-    first = (index - entries + 256) % 256;
+    first = (flags & FROM_ENTRY_ZERO) ? 0 : (index - entries + 256) % 256;
     while (gathered < entries) begin
       int chunk;
       chunk = entries - gathered;
@@ -901,50 +1153,45 @@ module phase_meter_tb;
       first = (first + chunk) % 256;
     end
 
-    // crossings of this axis that are surely processed
-    listed = 0;
-    for (int k = 1; k <= crossing_count; k++)
-      if (int'(crossings[k][63:62]) == axis && int'(crossings[k][51:32]) < index_edge - 12 && listed < 4096) begin
-        list[listed] = k;
-        listed++;
+    // The stamps must be the exact instants of consecutive crossings of the
+    // axis, or of crossings in order where the run drops some.
+    matched_from = -1;
+    newest = -1;
+    for (int start = list_first[axis]; start < list_first[axis + 1] && matched_from < 0; start++) begin
+      int at;
+      bit fits;
+      if (list_instant[start] !== stamps[0])
+        continue;
+      at = start;
+      fits = 1'b1;
+      for (int k = 1; k < entries && fits; k++) begin
+        int next;
+        next = at + 1;
+        if (flags & DROPS_ALLOWED)
+          while (next < list_first[axis + 1] && next <= at + 8 && list_instant[next] !== stamps[k])
+            next++;
+        if (next >= list_first[axis + 1] || list_instant[next] !== stamps[k] || list_epoch[next] != list_epoch[at])
+          fits = 1'b0;
+        at = next;
       end
-
-    // The timebase loads 1 at the second edge after the one that first sees
-    // rst_n high, so a stamp is 256 (reset_release + 1) below the bench's
-    // instant of the same sample.  The newest stamp must belong to one of
-    // the last crossings, and every stamp must then fit.
-    expected_offset = -(longint'(reset_release) + 1) <<< 8;
-    chosen = -1;
-    chosen_worst = 64'sd1 << 40;
-    for (int candidate = listed - 1; candidate >= listed - 40 && candidate >= entries - 1; candidate--) begin
-      offset = expected_offset;
-      worst = 0;
-      for (int k = 0; k < entries; k++) begin
-        longint residual;
-        longint bound;
-        residual = wrap32(longint'(stamps[entries - 1 - k]) - longint'(crossings[list[candidate - k]][31:0]) - offset);
-        bound = longint'(crossings[list[candidate - k]][61:52]);
-        if (residual < 0)
-          residual = -residual;
-        if (residual - bound > worst)
-          worst = residual - bound;
-      end
-      if (worst < chosen_worst) begin
-        chosen_worst = worst;
-        chosen = candidate;
-        timebase_offset = offset;
+      if (fits) begin
+        matched_from = start;
+        newest = at;
       end
     end
-    if (chosen < 0 || chosen_worst > 0) begin
-      fail($sformatf("axis %0d: %0d timestamps fit no run of true crossings within the fit bound (worst excess %0d/256 sample)",
-                     axis, entries, chosen_worst));
+    if (matched_from < 0) begin
+      fail($sformatf("axis %0d: %0d timestamps from entry %0d are not the instants of consecutive crossings (first %08x %08x %08x)",
+                     axis, entries, (flags & FROM_ENTRY_ZERO) ? 0 : (index - entries + 256) % 256,
+                     stamps[0], stamps[1], stamps[2]));
       return;
     end
-    $display("axis %0d: %0d timestamps within the fit bound of the true crossings", axis, entries);
-    if (trace)
-      for (int k = 0; k < entries; k++)
-        $display("timestamp %0d axis %0d crossing %0d stamp %0d true %0d", k, axis, chosen - entries + 1 + k,
-                 longint'(stamps[k]) - timebase_offset, crossings[list[chosen - entries + 1 + k]][31:0]);
+
+    // the newest stamp before TIMESTAMP_INDEX is a recent crossing
+    if (!(flags & FROM_ENTRY_ZERO) && (list_arrival[newest] > index_edge || list_arrival[newest] < index_edge - 120))
+      fail($sformatf("axis %0d: newest timestamp is of the crossing at edge %0d, TIMESTAMP_INDEX read at %0d",
+                     axis, list_arrival[newest], index_edge));
+    $display("axis %0d: %0d timestamps exact, crossings at edges %0d to %0d", axis, entries,
+             list_arrival[matched_from], list_arrival[newest]);
   endtask
 
   task automatic check_counters();
@@ -1013,6 +1260,324 @@ module phase_meter_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Exact model of the partition arithmetic
+  // ----------------------------------------------------------------
+
+  function automatic longint saturate(longint value, int bits);
+    longint high;
+    high = (64'sd1 <<< (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  function automatic int gain_entry(int interval);
+    int entry;
+    entry = (interval - 1024) >>> 4;
+    return entry < 0 ? 0 : (entry > 255 ? 255 : entry);
+  endfunction
+
+  // 0 known, 1 never written, 2 written too close to the read
+  function automatic int gain_at(int axis, int entry, int at, output logic [47:0] value);
+    int found;
+    found = 1;
+    value = '0;
+    for (int k = 0; k < gain_log_count[axis]; k++)
+      if (gain_log_entry[axis * LOG_DEPTH + k] == entry) begin
+        if (gain_log_edge[axis * LOG_DEPTH + k] <= at - GAIN_MARGIN) begin
+          value = gain_log_value[axis * LOG_DEPTH + k];
+          found = 0;
+        end else if (gain_log_edge[axis * LOG_DEPTH + k] <= at + 2)
+          found = 2;
+      end
+    return found;
+  endfunction
+
+  // update schedule of a run epoch from its first crossing
+  task automatic schedule_epoch(int first, int last, output int lost_at);
+    int last_start;
+    int held;
+    int held_interval;
+    bit has_previous;
+    logic [31:0] previous;
+    last_start = -NEVER;
+    held = -1;
+    held_interval = 0;
+    has_previous = 1'b0;
+    previous = '0;
+    schedule_count = 0;
+    drop_count = 0;
+    lost_at = NEVER;
+    for (int k = first; k <= last; k++) begin
+      int start;
+      int interval;
+      longint difference;
+      if (k > first && list_arrival[k] - list_arrival[k - 1] >= LOST_GAP && lost_at == NEVER)
+        lost_at = list_arrival[k - 1] + LOST_GAP;
+      start = list_arrival[k] + 2;
+      if (held >= 0 && last_start + 4 <= start) begin
+        schedule_index[schedule_count]    = held;
+        schedule_start[schedule_count]    = last_start + 4;
+        schedule_interval[schedule_count] = held_interval;
+        schedule_count++;
+        last_start = last_start + 4;
+        held = -1;
+      end
+      difference = longint'(signed'(list_instant[k] - previous));
+      interval = !has_previous ? 8191 : int'(difference < 0 ? 0 : (difference > 8191 ? 8191 : difference));
+      if (held < 0 && start >= last_start + 4) begin
+        schedule_index[schedule_count]    = k;
+        schedule_start[schedule_count]    = start;
+        schedule_interval[schedule_count] = interval;
+        schedule_count++;
+        last_start = start;
+        previous = list_instant[k];
+        has_previous = 1'b1;
+      end else if (held < 0) begin
+        held = k;
+        held_interval = interval;
+        previous = list_instant[k];
+        has_previous = 1'b1;
+      end else begin
+        drop_arrival[drop_count] = list_arrival[k];
+        drop_count++;
+      end
+    end
+    if (held >= 0) begin
+      schedule_index[schedule_count]    = held;
+      schedule_start[schedule_count]    = last_start + 4;
+      schedule_interval[schedule_count] = held_interval;
+      schedule_count++;
+    end
+  endtask
+
+  // filter updates of the schedule and the states they write
+  task automatic update_epoch(int axis, int settle, int lost_at);
+    longint position;
+    longint velocity;
+    logic [23:0] offset;
+    logic [31:0] instant;
+    int writes;
+    position = 0;
+    velocity = 0;
+    offset = '0;
+    instant = '0;
+    writes = 0;
+    state_count = 0;
+    exact_until = NEVER;
+    for (int u = 0; u < schedule_count; u++) begin
+      int k;
+      int written_at;
+      bit first;
+      bit settled;
+      bit hold;
+      logic [39:0] phase;
+      logic [47:0] gains;
+      longint k1, k2, difference, coarse, drift, prediction, innovation;
+      k = schedule_index[u];
+      written_at = schedule_start[u] + 4;
+      phase = list_phase[k];
+      first = (u == 0);
+      hold = lost_at < written_at;
+      if (hold)
+        continue;
+      settled = writes != 0 && writes >= settle;
+
+      // cycles 1 and 2
+      difference = wrap40(longint'(phase) + (longint'(offset) <<< 16) - position);
+      coarse = velocity >>> 16;
+      drift = coarse * longint'(schedule_interval[u]);
+      prediction = wrap40(((position <<< 16) + drift) >>> 16);
+      innovation = saturate(wrap40(((difference <<< 16) + 64'sd65535 - drift) >>> 16), 24);
+      if (first) begin
+        prediction = longint'(signed'(phase[15:0]));
+        innovation = 0;
+      end
+
+      // cycle 3: a large innovation once settled leaves the state as it was
+      if (settled && (innovation > HALF_FRINGE || innovation < -HALF_FRINGE)) begin
+        lost_at = schedule_start[u] + 3;
+        continue;
+      end
+      gains = '0;
+      if (!first) begin
+        int known;
+        known = gain_at(axis, gain_entry(schedule_interval[u]), schedule_start[u], gains);
+        if (known != 0) begin
+          exact_until = written_at;
+          return;
+        end
+      end
+      k1 = longint'(gains[23:0]);
+      k2 = longint'(gains[47:24]);
+
+      // cycle 4
+      if (first)
+        offset = -(phase[39:16] + 24'(phase[15]));
+      position = wrap40(prediction + ((innovation * k1) >>> 24));
+      velocity = saturate(velocity + innovation * k2, 40);
+      instant = list_instant[k];
+      writes++;
+      state_written[state_count]  = written_at;
+      state_position[state_count] = position;
+      state_velocity[state_count] = velocity;
+      state_instant[state_count]  = instant;
+      state_count++;
+    end
+  endtask
+
+  // Compares the words of one run epoch with the model started at crossing
+  // first; returns the words that matched before the first mismatch.
+  task automatic compare_epoch(int number, int first, int horizon, bit report,
+                               output int matched, output int compared, output int mismatches);
+    int axis;
+    int last;
+    int lost_at;
+    int pointer;
+    int drops;
+    int previous_stage;
+    int first_row;
+    axis = epoch_axis[number];
+    last = first;
+    while (last + 1 < list_first[axis + 1] && list_epoch[last + 1] == list_epoch[first] &&
+           list_arrival[last + 1] < horizon)
+      last++;
+    schedule_epoch(first, last, lost_at);
+    for (int k = 0; k < lost_count; k++)
+      if (lost_epoch[k] == list_epoch[first] && lost_last[k] >= epoch_start[number] && lost_first[k] < horizon)
+        if ((lost_first[k] > epoch_start[number] ? lost_first[k] : epoch_start[number]) + 1 < lost_at)
+          lost_at = (lost_first[k] > epoch_start[number] ? lost_first[k] : epoch_start[number]) + 1;
+    update_epoch(axis, epoch_settle[number], lost_at);
+
+    matched = 0;
+    compared = 0;
+    mismatches = 0;
+    pointer = -1;
+    drops = 0;
+    previous_stage = epoch_start[number];
+    first_row = 0;
+    while (first_row < row_count && row_edge(first_row) + 5 <= epoch_start[number])
+      first_row++;
+    for (int row = first_row; row < row_count && row < 2048; row++) begin
+      int stage;
+      int strobe_edge;
+      int dropped_here;
+      logic [63:0] word;
+      logic [31:0] strobe_instant;
+      longint interval;
+      longint position;
+      longint velocity;
+      logic [39:0] expected;
+      logic [7:0] age;
+      strobe_edge = row_edge(row);
+      stage = strobe_edge + 4;
+      if (stage >= epoch_end[number] || stage >= horizon || stage >= exact_until)
+        break;
+      while (pointer + 1 < state_count && state_written[pointer + 1] <= stage)
+        pointer++;
+      dropped_here = 0;
+      while (drops < drop_count && drop_arrival[drops] <= stage) begin
+        if (drop_arrival[drops] > previous_stage)
+          dropped_here = 1;
+        drops++;
+      end
+      previous_stage = stage;
+      if (!received_seen[row][axis])
+        continue;
+      word = received_word[row][axis];
+      if (word[8] !== 1'b1 || word[12] !== 1'b0)
+        continue;
+
+      // extrapolation to the strobe instant
+      strobe_instant = 32'((strobe_edge - origin_of(strobe_edge) - 1) * 256 - 128);
+      if (pointer < 0) begin
+        position = 0;
+        velocity = 0;
+        interval = 65535;
+      end else begin
+        position = state_position[pointer];
+        velocity = state_velocity[pointer];
+        interval = longint'(signed'(strobe_instant - state_instant[pointer]));
+        interval = interval < 0 ? 0 : (interval > 65535 ? 65535 : interval);
+      end
+      expected = 40'(wrap40(position + (((velocity >>> 16) * interval) >>> 16)));
+      age = 8'(interval >> 8);
+      compared++;
+      if (word[63:24] === expected && word[7:0] === age && word[10] === 1'(dropped_here)) begin
+        if (mismatches == 0)
+          matched++;
+      end else begin
+        mismatches++;
+        if (report)
+          fail($sformatf("strobe %0d (edge %0d) axis %0d: word %010x age %0d dropped %b, exact model %010x age %0d dropped %0d",
+                         row, strobe_edge, axis, word[63:24], word[7:0], word[10], expected, age, dropped_here));
+        else
+          return;
+      end
+    end
+  endtask
+
+  // words of a held axis carry a cleared filter
+  task automatic check_held_words();
+    for (int axis = 0; axis < 4; axis++)
+      for (int row = 1; row < row_count && row < 2048; row++)
+        if (received_seen[row][axis] && received_seen[row - 1][axis] &&
+            received_word[row][axis][8] === 1'b0 && received_word[row - 1][axis][8] === 1'b0 &&
+            (received_word[row][axis][63:24] !== 40'd0 || received_word[row][axis][7:0] !== 8'd255))
+          fail($sformatf("strobe %0d axis %0d: held axis gives position %010x age %0d",
+                         row, axis, received_word[row][axis][63:24], received_word[row][axis][7:0]));
+  endtask
+
+  task automatic check_exact();
+    check_held_words();
+    for (int number = 0; number < epoch_count; number++) begin
+      int axis;
+      int best;
+      int best_matched;
+      int matched;
+      int compared;
+      int mismatches;
+      int epoch;
+      axis = epoch_axis[number];
+      if (!epoch_usable[number]) begin
+        $display("axis %0d: run from edge %0d not compared exactly, its settings were changed", axis, epoch_start[number]);
+        continue;
+      end
+
+      // the first crossing after the release of the soft reset is found by trial
+      epoch = hard_epoch_of(epoch_start[number]);
+      best = -1;
+      best_matched = -1;
+      for (int k = list_first[axis]; k < list_first[axis + 1]; k++) begin
+        if (list_epoch[k] != epoch || list_arrival[k] < epoch_start[number])
+          continue;
+        if (list_arrival[k] > epoch_start[number] + FIRST_WINDOW || list_arrival[k] >= epoch_end[number])
+          break;
+        compare_epoch(number, k, epoch_start[number] + RANKING_SPAN, 1'b0, matched, compared, mismatches);
+        if (mismatches == 0)
+          matched += 100000;
+        if (matched > best_matched) begin
+          best = k;
+          best_matched = matched;
+        end
+      end
+      if (best < 0) begin
+        $display("axis %0d: run from edge %0d has no crossing to compare", axis, epoch_start[number]);
+        continue;
+      end
+      compare_epoch(number, best, NEVER, 1'b1, matched, compared, mismatches);
+      exact_words += compared;
+      $display("axis %0d: run from edge %0d, first crossing at edge %0d: %0d of %0d words exact%s",
+               axis, epoch_start[number], list_arrival[best], compared - mismatches, compared,
+               exact_until < NEVER ? $sformatf(" (gains unknown from edge %0d)", exact_until) : "");
+    end
+    if (epoch_count > 0 && exact_words == 0)
+      fail("no word was compared with the exact model");
+  endtask
+
+  // ----------------------------------------------------------------
   // End of run
   // ----------------------------------------------------------------
 
@@ -1061,7 +1626,9 @@ module phase_meter_tb;
         if (dropped_seen[axis] == 0)
           fail($sformatf("axis %0d: no word carried the dropped flag", axis));
     end
-    $display("%0d groups, %0d strobes, %0d dropped, %0d requests", groups_complete, row_count, skipped_rows, requests_sent);
+    check_exact();
+    $display("%0d groups, %0d strobes, %0d dropped, %0d requests, %0d words compared exactly",
+             groups_complete, row_count, skipped_rows, requests_sent, exact_words);
     finish_run();
   endtask
 
