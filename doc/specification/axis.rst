@@ -257,8 +257,9 @@ gain access waits for a filter read.
    GAIN read                          5 or 6 cycles
    =================================  ==========================
 
-A K2 write stores the whole entry, K2 with the K1 holding register. A
-gain access is made in the first cycle from the one after the request
+A K2 write stores the whole entry, K2 with the K1 holding register. The
+holding register is cleared to 0 by the hardware reset and kept by the
+soft reset. A gain access is made in the first cycle from the one after the request
 in which the filter does not read the table, so it waits at most one
 cycle. The filter's own read is never delayed.
 
@@ -274,6 +275,9 @@ The soft reset is CONTROL.run at 0. It clears the beat channel, the
 accumulator, the filter state and offset, the sampler's dropped flag,
 STATUS, DROPPED and TIMESTAMP_INDEX. The pipelines of the sampler and
 of the register port keep working, and the timebase copy counts on.
+The latest reference crossing (instant, count and rate) is kept,
+because the reference runs on at the top while an axis is held, and
+only the hardware reset clears it.
 
 7.2.10 Clock gates
 ~~~~~~~~~~~~~~~~~~
