@@ -81,7 +81,7 @@ PLACE_STAMP_axis := $(call stamp,place-axis,$(FLOW_COMMON) flow/axis/config.mk f
 PLACE_STAMP_phase_meter := $(call stamp,place-phase_meter,$(FLOW_COMMON) flow/phase_meter/config.mk \
                       flow/phase_meter/flow.sdc constraints/phase_meter.func.sdc flow/phase_meter/floorplan.tcl \
                       flow/phase_meter/pins.tcl flow/phase_meter/pdn.tcl flow/phase_meter/supplies.tcl \
-                      flow/phase_meter/rows.tcl \
+                      flow/phase_meter/rows.tcl flow/phase_meter/regions.tcl flow/phase_meter/synchronizer.tcl \
                       flow/common/tracks.tcl flow/common/scan_replace.tcl flow/common/scan_stitch.tcl \
                       flow/common/write_def.tcl flow/common/report_timing.tcl \
                       views/beat_converter.lef views/beat_converter_slow.lib views/beat_converter_fast.lib)
@@ -220,6 +220,7 @@ views: $(foreach l,$(LEVELS),$(BUILD)/$(l)/handoff/views.done)
 # checks.mk. Every part runs, and any failure fails the target.
 CHECK_TARGETS ?=
 -include checks.mk
+include tools/bench.mk
 
 signoff: views check-floorplan pictures
 	status=0; \

@@ -17,4 +17,5 @@ route-axis-4,axis,final (ECO),0.247,0.000,0.048,0,0,572706,27983,0.562,route_axi
 route-top-1,phase_meter,global route (failed),-0.650,-17.339,-0.049,,,4817525,14726,0.554,route_top.rst
 route-top-3,phase_meter,final (ECO),0.009,0.000,0.096,,0,4839450,17191,0.557,route_top.rst
 route-top-4,phase_meter,final (ECO),-0.284,-1.287,0.004,,0,4841060,17476,0.557,route_top.rst
-route-top-5,phase_meter,final (ECO),0.231,0.000,0.078,59,0,4841738,17413,0.560,route_top.rst
+route-top-5,phase_meter,final (ECO),0.231,0.000,0.078,57,0,4841738,17413,0.560,route_top.rst
+route-top-6,phase_meter,final (ECO),0.079,0.000,0.060,68,0,4843291,17376,0.560,route_top_6.rst

@@ -9,8 +9,12 @@ if { !$::clock_tree_built } {
     exit 2
 }
 
+# The limit is the larger of 2% of the period and 0.30 ns, the skew
+# that the specification allows between the levels. Sign-off's own rule
+# for port registers (2% of the period or 300 ps of the mean) is no
+# tighter.
 set period [get_property [get_clocks clk] period]
-set limit  [expr { 0.02 * $period }]
+set limit  [expr { max(0.02 * $period, 0.30) }]
 
 # Midway between early and late, so that the derates do not count as skew
 proc latency { pin } {

@@ -44,7 +44,9 @@ export SCAN_SYNCHRONIZER_PATTERN = *u_synchronizer*first*
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY                = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/phase_meter/regions.tcl
+export PRE_GLOBAL_PLACE_TCL         = flow/phase_meter/synchronizer.tcl
 
 # ------------------------------------------------------------------
 # Routing
