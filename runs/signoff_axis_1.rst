@@ -10,8 +10,9 @@ Run signoff-axis-1: partition sign-off
 ========
 
 The sign-off command was run on the partition's final layout of run
-route-axis-4 (commit 8125b69 for the RTL, the constraints and the
-layout scripts), with the figures recorded. Its last line was:
+route-axis-4, with the sources of commit ec67ff1 (the RTL, bench,
+constraints and configuration), with the figures recorded. Its last
+line was:
 
 ::
 
