@@ -125,3 +125,14 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ------------------------------------------------------------------
+# Clock tree bounds
+# ------------------------------------------------------------------
+# Skew and leaf-slew bounds are options of the layout tool's tree
+# builder, so they are kept here and reach each level's CTS_ARGS by
+# name. The partition takes 0.15 ns of skew; the top takes 0.08 ns
+# and 60 ps leaf edges, which keep its registers within the skew
+# limit of the partitions' port registers once routed.
+export CTS_BOUNDS_axis        = -max_skew 0.15
+export CTS_BOUNDS_phase_meter = -max_skew 0.08 -max_slew 0.06
