@@ -8,7 +8,13 @@ LEVELS   = axis phase_meter
 
 include tools/flow.mk
 
-RTL_FILES = $(sort $(wildcard rtl/*.sv))
+# The top reads every RTL file, the partition only those that its
+# design description lists, so that a top-only edit leaves it alone.
+RTL_FILES      = $(sort $(wildcard rtl/*.sv))
+AXIS_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/axis.json"))["files"]))')
+ifeq ($(strip $(AXIS_RTL_FILES)),)
+$(error no partition sources could be read from designs/axis.json)
+endif
 
 SRAM_AXIS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_TOP  = RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -70,7 +76,7 @@ stamp = $(shell mkdir -p $(STAMPS) && cd $(CURDIR) && sha1sum $(sort $(2)) > $(S
 
 FLOW_COMMON = flow/common/settings.mk tools/flow.mk
 
-SYNTH_STAMP_axis        := $(call stamp,synth-axis,$(RTL_FILES) constraints/axis.func.sdc tools/synth.tcl)
+SYNTH_STAMP_axis        := $(call stamp,synth-axis,$(AXIS_RTL_FILES) constraints/axis.func.sdc tools/synth.tcl)
 SYNTH_STAMP_phase_meter := $(call stamp,synth-phase_meter,$(RTL_FILES) constraints/phase_meter.func.sdc \
                              tools/synth.tcl views/beat_converter_slow.lib views/beat_converter.lef)
 
@@ -102,7 +108,7 @@ synth-axis: $(BUILD)/axis/synth/axis.v
 synth-phase_meter: $(BUILD)/phase_meter/synth/phase_meter.v
 
 $(BUILD)/axis/synth/axis.v: $(SYNTH_STAMP_axis)
-	$(call synthesize,axis,$(RTL_FILES),constraints/axis.func.sdc,\
+	$(call synthesize,axis,$(AXIS_RTL_FILES),constraints/axis.func.sdc,\
 	  $(call sram_libs,$(SRAM_AXIS),slow_1p08V_125C),$(call sram_lefs,$(SRAM_AXIS)),,$(@D))
 
 # The partition is a hardened block at the top: synthesis reads its
@@ -264,7 +270,7 @@ ci-flow: $(BUILD)/axis/synth/axis.v
 	$(PYTHON) scripts/check_floorplan.py --level axis --def $(call results,axis)/3_3_place_gp.def \
 	  --config flow/axis/config.mk $(addprefix --lef ,$(AXIS_LEFS))
 	$(MAKE) --no-print-directory check-floorplan-bad
-	$(call equivalence,axis,$(RTL_FILES),$(call results,axis)/3_3_place_gp.v,$(SLOW_LIBS_axis),\
+	$(call equivalence,axis,$(AXIS_RTL_FILES),$(call results,axis)/3_3_place_gp.v,$(SLOW_LIBS_axis),\
 	  $(BUILD)/axis/equivalence,$(BUILD)/axis/synth/stages)
 
 # Stage checks of the partition's global placement, and the same

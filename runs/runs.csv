@@ -19,3 +19,7 @@ route-top-3,phase_meter,final (ECO),0.009,0.000,0.096,,0,4839450,17191,0.557,rou
 route-top-4,phase_meter,final (ECO),-0.284,-1.287,0.004,,0,4841060,17476,0.557,route_top.rst
 route-top-5,phase_meter,final (ECO),0.231,0.000,0.078,57,0,4841738,17413,0.560,route_top.rst
 route-top-6,phase_meter,final (ECO),0.079,0.000,0.060,68,0,4843291,17376,0.560,route_top_6.rst
+route-top-7a,phase_meter,final (ECO),0.299,0.000,0.063,71,0,4848107,17807,0.561,route_top_7.rst
+route-top-7b,phase_meter,final (ECO),0.138,0.000,0.010,48,0,4855827,17995,0.562,route_top_7.rst
+route-top-7c,phase_meter,final (ECO),0.408,0.000,0.090,66,0,4851605,18014,0.561,route_top_7.rst
+route-top-7,phase_meter,final (ECO),0.467,0.000,0.102,124,0,4854737,17745,0.562,route_top_7.rst

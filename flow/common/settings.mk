@@ -56,7 +56,7 @@ export SKIP_REPORT_METRICS    = 0
 # clusters take at most 8 sinks. The skew bound keeps the builder from
 # trading skew for slack, which the port budgets would not survive.
 export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 100 \
-                                -max_skew 0.15 -repair_clock_nets
+                                $(CTS_BOUNDS_$(DESIGN_NAME)) -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/clock_tree.tcl
 

@@ -49,6 +49,16 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/phase_meter/regions.tcl
 export PRE_GLOBAL_PLACE_TCL         = flow/phase_meter/synchronizer.tcl
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# A skew bound of 0.08 ns and a leaf slew of 60 ps keep the top
+# registers within the skew limit of the partitions' port registers
+# once routed. The common bound left them 0.33 ns apart. The tree is
+# about 1.4 ns longer for it at the slow corner.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 \
+                  $(CTS_BOUNDS_phase_meter) -repair_clock_nets
+
+# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = flow/phase_meter/antenna.tcl
