@@ -327,8 +327,8 @@ def check_chains(design, chains, synchronizers, report, misses):
 def check_routing(design, settings, level, report, misses):
     wanted = ROUTING[level]
     layer = settings.get("MAX_ROUTING_LAYER")
-    if layer != wanted["signal"]:
-        misses.append(f"MAX_ROUTING_LAYER is {layer}, wanted {wanted['signal']}")
+    if layer not in LAYER_ORDER or LAYER_ORDER.index(layer) > LAYER_ORDER.index(wanted["signal"]):
+        misses.append(f"MAX_ROUTING_LAYER is {layer}, wanted {wanted['signal']} at most")
     supply_pin_layers = set()
     for pin in design["pins"].values():
         if pin["special"]:

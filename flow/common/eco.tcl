@@ -52,24 +52,36 @@ proc net_signatures { block } {
 extract_routed $::env(RESULTS_DIR)/6_0_eco_before.spef
 eco_figures before
 
-set setup_miss  [expr { [sta::worst_slack -max -corner slow] < 0.0 }]
-set hold_miss   [expr { [sta::worst_slack -min -corner fast] < 0.0 }]
-set design_miss [expr { [sta::max_slew_violation_count] > 0 ||
-                        [sta::max_capacitance_violation_count] > 0 }]
+# A level may ask for slew and load repair with a margin, in percent,
+# for misses that only sign-off's extraction shows.
+if { ![info exists design_margin] } {
+    set design_margin 0
+}
 
 # ------------------------------------------------------------------
 # Repair and reroute
 # ------------------------------------------------------------------
 # Only the repairs that a miss calls for are run: a setup repair on a
 # met design resizes cells for area and can break capacitance limits.
-if { $setup_miss || $hold_miss || $design_miss } {
+# A rerouted net can come back longer than its estimate, so the round
+# is repeated, at most three times, while the routed wires still miss.
+for { set round 0 } { $round < 3 } { incr round } {
+    set setup_miss  [expr { [sta::worst_slack -max -corner slow] < 0.0 }]
+    set hold_miss   [expr { [sta::worst_slack -min -corner fast] < 0.0 }]
+    set design_miss [expr { [sta::max_slew_violation_count] > 0 ||
+                            [sta::max_capacitance_violation_count] > 0 ||
+                            ($round == 0 && $design_margin > 0) }]
+    if { !($setup_miss || $hold_miss || $design_miss) } {
+        break
+    }
+    utl::info FLW 942 "ECO round $round"
     set before [net_signatures $block]
 
     remove_fillers
     global_route -start_incremental
 
     if { $design_miss } {
-        repair_design -verbose
+        repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
     }
     if { $setup_miss } {
         repair_timing -setup -setup_margin 0.0 -verbose
@@ -79,7 +91,7 @@ if { $setup_miss || $hold_miss || $design_miss } {
 
         # Delay cells in front of the SRAMs can break their 0.6 ns
         # input slew limit
-        repair_design -verbose
+        repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
     }
     if { [info exists after_repair] } {
         source $after_repair
@@ -106,7 +118,7 @@ if { $setup_miss || $hold_miss || $design_miss } {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 0
 
     # Rerouted long nets can break antenna rules again
-    for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+    for { set antenna_round 0 } { $antenna_round < 3 && [check_antennas] } { incr antenna_round } {
         repair_antennas
         detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 0
     }

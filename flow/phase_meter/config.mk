@@ -28,7 +28,11 @@ export LEVEL_SDC = flow/phase_meter/flow.sdc
 # supply straps on the south edge.
 export DIE_AREA           = 0 0 3738.24 2339.82
 export CORE_AREA          = 9.60 7.56 3728.64 2332.26
-export MAX_ROUTING_LAYER  = TopMetal2
+# Signal routing stops at TopMetal1, below the limit of TopMetal2. The
+# router's rules lack TopMetal2's wide-line spacing (TM2.bR: 5.0 um
+# beside a line over 2.5 um wide for a run over 50 um), and in
+# route-top-7 its 2 um wires ran 2.7 um from the 6 um straps.
+export MAX_ROUTING_LAYER  = TopMetal1
 export POST_FLOORPLAN_TCL = flow/phase_meter/floorplan.tcl
 export IO_CONSTRAINTS     = flow/phase_meter/pins.tcl
 export PDN_TCL            = flow/phase_meter/pdn.tcl

@@ -6,6 +6,12 @@
 # costs a reroute.
 set hold_margin 0.05
 
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# flow's nominal rules, and route-top-7 passed here but missed the slew
+# limit there on two pins (2.628 ns against 2.507). Slews and loads are
+# therefore repaired with a 15% margin.
+set design_margin 15
+
 # A repair buffer on a partition's output needs its own diode, since
 # the partition's abstract carries no antenna figures.
 set after_repair flow/phase_meter/antenna.tcl
