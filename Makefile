@@ -228,11 +228,15 @@ CHECK_TARGETS ?=
 -include checks.mk
 include tools/bench.mk
 
+SIGNOFF_CORES ?= 8
+
+# The partition runs first, because the top's levels check reads its
+# passing run.
 signoff: views check-floorplan pictures
 	status=0; \
-	signoff run signoff/axis.toml || status=1; \
-	signoff run signoff/phase_meter.toml || status=1; \
-	$(if $(strip $(CHECK_TARGETS)),$(MAKE) --no-print-directory -k $(CHECK_TARGETS) || status=1;) \
+	signoff run signoff/axis.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/phase_meter.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k $(CHECK_TARGETS) bench-four-state || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -243,7 +247,7 @@ signoff: views check-floorplan pictures
 # checks at both levels and its early checks on the placed partition
 # and the synthesized top.
 # Each sign-off run gets its own folder, because a run empties it.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES  ?= 8
 
 ci: ci-flow
