@@ -23,3 +23,6 @@ route-top-7a,phase_meter,final (ECO),0.299,0.000,0.063,71,0,4848107,17807,0.561,
 route-top-7b,phase_meter,final (ECO),0.138,0.000,0.010,48,0,4855827,17995,0.562,route_top_7.rst
 route-top-7c,phase_meter,final (ECO),0.408,0.000,0.090,66,0,4851605,18014,0.561,route_top_7.rst
 route-top-7,phase_meter,final (ECO),0.467,0.000,0.102,124,0,4854737,17745,0.562,route_top_7.rst
+route-top-8,phase_meter,final (ECO),0.463,0.000,0.096,124,0,,17759,0.562,signoff_top.rst
+route-top-9,phase_meter,final (ECO),0.320,0.000,0.041,,0,,,0.562,signoff_top.rst
+route-top-10,phase_meter,final (ECO),0.363,0.000,0.059,125,0,4859777,18960,0.562,signoff_top.rst
