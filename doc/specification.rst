@@ -34,6 +34,11 @@ table of the repository. Figures that rest on the project's own views
 of the converter, or that time the partition through its timing views,
 are estimates.
 
+The RTL is frozen as of commit 8125b69, after the first full sign-off
+pass of both levels, with FIT_WINDOW at 2 and the outlines of section
+12.1. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 2 Levels and instances
 ======================
 
