@@ -248,7 +248,7 @@ signoff: views check-floorplan pictures
 # and the synthesized top.
 # Each sign-off run gets its own folder, because a run empties it.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_CORES  ?= 8
+CI_CORES  ?= 12
 
 ci: ci-flow
 	signoff run signoff/axis.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/axis.ci
