@@ -12,14 +12,13 @@ CHECK_STAGE ?= routed
 SIGNOFF_DIR ?= $(BUILD)/signoff
 PARTITIONS   = u_axis0 u_axis1 u_axis2 u_axis3
 
-CHECK_TARGETS += check-flat-timing check-clocks check-scan check-xcheck check-ir check-kit-offgrid
+CHECK_TARGETS += check-flat-timing check-clocks check-scan check-xcheck check-ir
 
 .PHONY: checks check-bad check-flat-timing check-clocks check-scan check-scan-axis \
         check-scan-phase_meter check-xcheck check-ir check-ir-analog check-ir-digital \
-        check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad \
-        check-kit-offgrid check-kit-offgrid-bad
+        check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad
 
-checks: check-flat-timing check-clocks check-scan check-xcheck check-ir check-kit-offgrid
+checks: check-flat-timing check-clocks check-scan check-xcheck check-ir
 
 # ------------------------------------------------------------------
 # Views of both levels
@@ -206,22 +205,5 @@ check-ir-bad:
 # ------------------------------------------------------------------
 # Every check on a bad input
 # ------------------------------------------------------------------
-check-bad: check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad \
-           check-kit-offgrid-bad
+check-bad: check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad
 
-# ------------------------------------------------------------------
-# Metal1 pin grid outside the kit's memories
-# ------------------------------------------------------------------
-# Stands in for the deck's metal1_pin_Offgrid rule at the top, where
-# the deck also counts the kit memories inside each partition.
-CHECK_TOP_GDS ?= $(BUILD)/phase_meter/final/phase_meter.gds
-
-check-kit-offgrid:
-	$(call check_run,kit_offgrid,$(PYTHON_EXE) scripts/check_kit_offgrid.py \
-	  --gds $(CHECK_TOP_GDS) --top phase_meter)
-
-check-kit-offgrid-bad:
-	mkdir -p $(CHECK_DIR)/bad
-	$(PYTHON_EXE) tests/cases/checks/make_offgrid_bad.py $(CHECK_DIR)/bad/offgrid.gds
-	$(call check_miss,kit_offgrid,$(PYTHON_EXE) scripts/check_kit_offgrid.py \
-	  --gds $(CHECK_DIR)/bad/offgrid.gds --top phase_meter)

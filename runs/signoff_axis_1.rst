@@ -2,9 +2,9 @@
 .. signoff_axis_1.rst          First passing sign-off of the partition
 .. ------------------------------------------------------------------
 
-=====================================
+======================================
 Run signoff-axis-1: partition sign-off
-=====================================
+======================================
 
 1 Result
 ========

@@ -3,15 +3,18 @@
 .. ------------------------------------------------------------------
 
 =====================================================
-Runs signoff-top-1 to 3 and route-top-8 to 10: top
+Runs signoff-top-1 to 4 and route-top-8 to 10: top
 =====================================================
 
 1 Runs
 ======
 
-The sign-off command was run three times on the top, each on a copy of
-a final layout, and each failure led to a change of the RTL, the
-configuration or the layout scripts before the next. Route-top-8 to 10
+The sign-off command was run four times on the top, the first three
+on a copy of a final layout, and each failure led to a change of the
+RTL, the configuration or the layout scripts before the next. The
+fourth run, signoff-top-4 on route-top-10 with the sources of commit
+2dcc546, ended in ``SIGNOFF PASS phase_meter: 30 passed`` and recorded
+the top's figures. Route-top-8 to 10
 rebuilt the top from those scripts with the partition of route-axis-4
 held. The table below gives the failures of each run.
 
@@ -27,7 +30,7 @@ held. The table below gives the failures of each run.
    signoff-top-2  route-top-6   setup: capture bank read, -0.033 ns                   gone after route-top-7's rebuild
    signoff-top-3  route-top-7   electrical: two slews of 2.628 ns (limit 2.507)       ECO repairs with a 15% margin, rounds repeated
    signoff-top-3  route-top-7   drc: TM2.bR, three markers                            signal routing ends at TopMetal1
-   signoff-top-3  route-top-7   drc: metal1_pin_Offgrid, 3,072 markers                the kit SRAM's own pins; listed as a tool fault
+   signoff-top-3  route-top-7   drc: metal1_pin_Offgrid, 3,072 markers                the kit SRAM's own pins; partition's report named
    signoff-top-3  route-top-7   lvs: partition not shown clean                        configuration names the partition's signed GDS
    =============  ============  ====================================================  =================================================
 
@@ -37,13 +40,14 @@ held. The table below gives the failures of each run.
 Every metal1_pin_Offgrid marker lies at partition-relative y of 920.67
 or 921.27 um across the gain table's width. The kit's layout of
 RM_IHPSG13_1P_256x48_c2_bm_bist holds Metal1 pin vertices off the 5 nm
-grid (325.271 um, for one), and so does RM_IHPSG13_1P_256x64_c2_bm_bist.
-The deck leaves a kit memory as a black box at the level that places it,
-so the partition's own run and the top's capture banks raise nothing,
-but at the top it checks the memories nested in each partition. The
-item stands in signoff/pending as a fault of the command, and
-scripts/check_kit_offgrid.py finds no off-grid Metal1 pin outside the
-kit memories of the top's GDS.
+grid (325.271 um, for one). The deck leaves a kit memory as a black box
+at the level that places it, and it leaves a partition as one too once
+the configuration names the partition's passing report. In
+signoff-top-3 the configuration named only the partition's GDS, so the
+deck looked inside it and counted the kit memory's pins. With the
+report named, signoff-top-4 passed DRC with the partition as a black
+box that its own run had judged. The row first written for this as a
+fault of the command was wrong and was removed.
 
 3 Slew and spacing
 ==================
@@ -79,4 +83,5 @@ signals up to TopMetal1, which took 5.4 mm of wire off TopMetal2.
 
 Detailed routing ends clean although global routing ends with 125
 tracks over the adjusted capacity, because every such edge still has
-free tracks. DRC and LVS of route-top-10 are judged by the full run.
+free tracks. In signoff-top-4 DRC took 28 minutes and LVS 17 on route-top-10, and
+both passed.
