@@ -11,14 +11,18 @@ Libbycreek-PM design review
 
 The plan was reviewed before design work by reviewers who had no part
 in it and read only the requirements and the plan. A second review of
-the plan added four cases. Each row below gives a failing case that was
-worked through the plan, its severity, the fix now in the specification
-and the RTL, and the testbench run or sign-off run that covers it, with
-its present result. Testbench runs are named by their ``+test`` argument
-(Libbycreek-PM testbench, section 2), and their results are those of
-the compiled simulator given in section 5 of that document, which also
-reports the four-state simulator. Layout runs are named as in the run
-table, and the project's own checks by their make targets.
+the plan added four cases, S1 to S4, whose fixes were built into the
+RTL from its first version. Each row below gives a failing case that
+was worked through the plan, its severity, the fix now in the
+specification and the RTL, and the run that covers it, with its result
+on the signed-off design.
+
+Testbench runs are named by their ``+test`` argument (Libbycreek-PM
+testbench, section 2). Every one of them passed on the frozen RTL in
+the sign-off runs signoff-axis-1 and signoff-top-4, in the compiled
+simulator and on the netlists, and in the four-state runs (section 5 of
+that document). Layout runs are named as in the run table, and the
+project's own checks by their make targets.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -77,12 +81,12 @@ table, and the project's own checks by their make targets.
      - serious
      - scan_en and test_mode enter the partitions unregistered. In
        test_mode every flip-flop takes its reset from ``rst_n``.
-     - Scan shift simulation through every chain of the stitched
-       netlists, with a capture cycle between two loads
-       (``check-scan``). Run on the placed levels and on the final
-       layouts of route-axis-4 and route-top-5, with chains of 3,207 to
-       3,212 flip-flops at the top.
-     - pass
+     - Scan shift simulation through every chain of the final
+       netlists of route-axis-4 and route-top-10, across the
+       partitions, with a capture cycle between two loads
+       (``check-scan``). The chains hold 662 and 663 flip-flops in the
+       partition and 3,207 to 3,212 at the top.
+     - pass on route-top-10
    * - R5
      - A lost beat was never flagged. The extrapolation interval grew
        until it wrapped after 2^31 units (62.9 ms). At 5 MHz of Doppler
@@ -118,7 +122,8 @@ table, and the project's own checks by their make targets.
      - ``test=workload``, ``FIGURE latency_cycles`` (at most 32) and
        ``FIGURE strobe_mhz`` (at least 20). ``test=backpressure``, with
        ``pos_ready`` low for 1,100 cycles.
-     - pass, 25 cycles and 20.00 MHz
+     - pass, 25 cycles and 20.00 MHz in signoff-axis-1 and
+       signoff-top-4
    * - R8
      - Partition budgets of 4.5 ns outside and 3.0 ns inside filled the
        7.5 ns period and left nothing for setup, uncertainty or skew
@@ -128,14 +133,13 @@ table, and the project's own checks by their make targets.
        partition's constraints set every functional port delay to
        4.75 ns. The longest top leg of about 3.7 mm needs about 1.8 ns
        (specification, sections 14.4 and 14.5).
-     - Flat timing of both levels in both modes with extracted
-       parasitics at the slow and fast corners (``check-flat-timing``).
-       On the placed levels it found the shift-mode reset tree over its
-       bound, now 20 ns. On the final layouts of route-axis-4 and
-       route-top-5 it was run by hand on the router's extraction, with
-       0.93 ns of setup slack at the boundary. The target on the
-       sign-off extraction has not been run.
-     - pass on the router's extraction
+     - Flat timing of both levels in both modes at the slow and fast
+       corners (``check-flat-timing``), with the netlists and
+       extraction of signoff-axis-1 and signoff-top-4 on route-axis-4
+       and route-top-10. On the placed levels it had found the
+       shift-mode reset tree over its bound, now 20 ns.
+     - pass, boundary setup +0.358 ns and hold +0.301 ns, converter
+       setup +3.96 ns and hold +0.60 ns
    * - R9
      - VDDA on a 20 um TopMetal1 strap to pins on the converter's far
        side runs about 390 um, with 0.41 ohm, 18.4 mV and 1.54% against
@@ -144,11 +148,12 @@ table, and the project's own checks by their make targets.
      - VDDA and VSS pins on the converter's south edge, and every VDDA
        strap at least 0.053 times its length and 30 um wide
        (specification, section 13.2).
-     - The project's analog-rail figure (``check-ir-analog``), 0.011%
-       on the placed top and 0.494 mV (0.041%) on the final layout of
-       route-top-5. The sign-off command's static IR run of the top has
-       not been made.
-     - pass, own figure only
+     - The top's static IR run in signoff-top-4 with the converter's
+       45 mA on VDDA, and the project's rail check (``check-ir``) on
+       route-top-10, which also sums the digital drops of
+       signoff-axis-1 and signoff-top-4.
+     - pass, VDDA 0.043% in signoff-top-4 (0.041% by the own check),
+       summed digital drops 0.133% on VDD and 0.751% on VSS
    * - S1
      - The reference beat disappears for ten periods while the
        measurement beats go on. The reference count ends ten fringes
@@ -186,7 +191,8 @@ table, and the project's own checks by their make targets.
        DROPPED_GROUPS counts it, the next kept group carries the
        overflow flag, and its sequence number shows the gap.
      - ``test=backpressure``, strobes at 20 MHz with ``pos_ready`` low
-       until the FIFO is full. The capture buffer's unit testbench.
+       until the FIFO is full. The capture buffer's unit testbench, which
+       drops 39 groups whole.
      - pass
    * - S4
      - After power-up the gain table holds random data, and an axis that
@@ -228,9 +234,9 @@ The SRAM and outline areas were found sound against the plan's cell
 estimates. The partition later synthesized well above its estimate, and
 both outlines were derived again from routed areas (specification,
 section 12.1). The converter's setup and hold were found sound with the
-capture registers within 100 um of its pins. The final top places them
-farther away and still meets both (specification, sections 12.3 and
-15.3).
+capture registers within 100 um of its pins. The final top fixes them
+34 to 86 um from the pins, and flat timing meets both (specification,
+sections 12.3 and 15.4).
 
 3 Changes after the review
 ==========================
@@ -253,8 +259,8 @@ review of them.
        against the 17,000 planned, and the cores were sized at 56% from
        the routed areas.
      - route-axis-1, route-top-4
-     - floorplan check on route-axis-4 and route-top-5 (utilization
-       0.562 and 0.560)
+     - floorplan check on route-axis-4 and route-top-10 (utilization
+       0.562 at both)
    * - Rows between the partition's two SRAMs (specification,
        section 12.2)
      - The timestamp buffer's read outputs loaded 0.18 pF against their
@@ -266,5 +272,17 @@ review of them.
        to ``scan_out`` against its 3.0 ns func budget, which it missed
        by up to 0.65 ns.
      - route-top-3, route-top-4
-     - ``check-scan`` on route-top-5, flat timing by hand on the same
-       layout
+     - ``check-scan`` and ``check-flat-timing`` on route-top-10
+   * - Top clock tree bounded to 0.08 ns of skew and 60 ps of leaf slew
+       (specification, section 3)
+     - With the common bound of 0.15 ns the top registers on partition
+       paths lay up to 0.333 ns from the partitions' port registers,
+       over the 0.30 ns allowed between the levels.
+     - route-top-6, route-top-7
+     - ``check-clocks`` on route-top-10, 0.152 ns at most
+   * - Top signals routed up to TopMetal1, with TopMetal2 kept for the
+       grid (specification, section 12.4)
+     - The router's rules lack TopMetal2's wide-line spacing TM2.bR, and
+       sign-off's DRC found three markers beside the grid straps.
+     - signoff-top-3, route-top-9
+     - DRC of signoff-top-4 on route-top-10, no marker

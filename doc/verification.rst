@@ -380,6 +380,12 @@ All twelve runs take about 1.3 s together after a build of about 10 s.
 The latency of 25 cycles equals the specification's count at
 FIT_WINDOW = 2.
 
+The sign-off runs signoff-axis-1 and signoff-top-4 ran the twelve runs
+on the frozen RTL in the same simulator, and every run passed in both.
+Their gate-level check also passed all twelve runs on the synthesized
+and the final netlists of each level, from three random start states
+and from all ones.
+
 The bench was seen to fail on real faults while the RTL was written: a
 missing axis number in bits 15:14, IDENTIFICATION reporting a window of
 2 against cases made for 4, and a strobe instant moved by one cycle and
@@ -392,10 +398,11 @@ fails ``config`` on four gain read-backs.
 5.2 Four-state simulator
 ------------------------
 
-All twelve runs were also made in the project's four-state simulator,
-with the same SRAM and clock gate models and seed 1. Every run passes
-there, with the same figures as in section 5.1, and no compared
-position, flag or control output is unknown. The runs had all failed before the first
+All twelve runs were also made on the frozen RTL in the project's
+four-state simulator, with the same SRAM and clock gate models and
+seed 1 (``make bench-four-state``). All twelve pass there, with the
+same figures as in section 5.1, and no compared position, flag or
+control output is unknown. The runs had all failed before the first
 update of a run was made to load the state without the gains, because
 that update read an unwritten gain entry and carried its unknown gains
 into the position. The bench therefore has no known misses.
@@ -403,31 +410,42 @@ into the position. The bench therefore has no known misses.
 5.3 Mutants
 -----------
 
-The mutant check of the sign-off configuration was run on the bench of
-section 5.1 with four jobs. Its results are given below.
+The mutant check of each sign-off run draws 30 mutants from all modules
+and 20 from the control logic of its level. Mutants proved equivalent
+to the design are replaced, and so are those that the command sets
+aside by rule because they change only idle RAM pins, unused reads or
+scan mode. The results are given below.
 
 .. table:: Mutant check
 
-   ================  ======  =====  ======================
-   Draw              Caught  Bar    Before exact checks
-   ================  ======  =====  ======================
-   all modules       27/30   26/30  18/30
-   control logic     19/20   14/20  18/20
-   ================  ======  =====  ======================
+   =========  ==============  =============  ===========  ==========  =====  =====
+   Level      Run             Draw           Caught       Equivalent  Set    Bar
+                                                                      aside
+   =========  ==============  =============  ===========  ==========  =====  =====
+   partition  signoff-axis-1  all modules    28/30 (93%)  6           0      85%
+   partition  signoff-axis-1  control logic  18/20 (90%)  6           1      70%
+   top        signoff-top-4   all modules    27/30 (90%)  1           1      85%
+   top        signoff-top-4   control logic  19/20 (95%)  2           1      70%
+   =========  ==============  =============  ===========  ==========  =====  =====
 
-The exact comparison of section 4.3 caught the small position and
-instant errors that the tolerance hid, in bits of the filter's drift
-and velocity saturation, of the strobe instant, of the sampler's
-interval and of a divider remainder. The register sweep of ``config``
-caught a decode that also wrote the reference HYSTERESIS on a
-coefficient write, and the K2 write after the reset of ``hard_reset``
-caught a K1 holding register that did not keep its cleared value. The
-second silent axis of ``beat_lost`` and the second burst of
-``early_crossing`` caught faults in the lost-crossing count and in the
-release of the holding register of axes 0 and 1. The survivors are
-listed below with the reason that no test of the bench sees them.
+The partition is tested where it stands, so its draw is judged by the
+top-level bench through all four ``axis`` instances. Before the exact
+comparison of section 4.3 was added, an earlier draw of the top caught
+18 of 30 from all modules and 18 of 20 from the control logic.
 
-.. table:: Surviving mutants
+The exact comparison caught the small position and instant errors that
+the tolerance hid, in bits of the filter's drift and velocity
+saturation, of the strobe instant, of the sampler's interval and of a
+divider remainder. The register sweep of ``config`` caught a decode
+that also wrote the reference HYSTERESIS on a coefficient write, and
+the K2 write after the reset of ``hard_reset`` caught a K1 holding
+register that did not keep its cleared value. The second silent axis of
+``beat_lost`` and the second burst of ``early_crossing`` caught faults
+in the lost-crossing count and in the release of the holding register
+of axes 0 and 1. The survivors of the top's draw are listed below with
+the reason that no test of the bench sees them.
+
+.. table:: Surviving mutants, signoff-top-4
 
    ===============================  ===================================================================
    Mutant                           Reason
@@ -446,20 +464,48 @@ listed below with the reason that no test of the bench sees them.
                                     makes while its words are compared.
    ===============================  ===================================================================
 
+The survivors of the partition's draw are listed below. They have not
+yet been analysed, and no test has been added for them.
+
+.. table:: Surviving mutants, signoff-axis-1
+
+   ==============================  ====================================================================
+   Mutant                          Change
+   ==============================  ====================================================================
+   ``crossing_divider.sv:71``      bit 14 of a stage's divisor register stuck at 0
+   ``axis_registers.sv:242``       ``gain_pending_write`` stuck at 0 where it sets ``gain_read_sent``
+   ``axis_registers.sv:238``       ``gain_pending_write`` stuck at 1 in its own register (control)
+   ``crossing_detector.sv:55``     bit 1 of ``window_count`` stuck at 1 when a clear or an invalid
+                                   sample restarts the count (control)
+   ==============================  ====================================================================
+
 5.4 Coverage
 ------------
 
-The coverage check reaches 1,042 of 1,051 lines (99.1%) and 464 of 471
-branches (98.5%), against a bar of 90% for each. The points not reached
-are listed below.
+The coverage check of each sign-off run gives the figures below, against
+a bar of 90% for lines and for branches.
+
+.. table:: Coverage
+
+   =========  ==============  =======================  =====================
+   Level      Run             Lines                    Branches
+   =========  ==============  =======================  =====================
+   partition  signoff-axis-1  589 of 592 (99.5%)       233 of 237 (98.3%)
+   top        signoff-top-4   1,045 of 1,054 (99.1%)   467 of 477 (97.9%)
+   =========  ==============  =======================  =====================
+
+The points not reached at the top are listed below. The partition's
+are the four of them that lie in ``axis.sv``, ``axis_registers.sv``,
+``period_accumulator.sv`` and ``timestamp_ram.sv``.
 
 .. table:: Points not reached
 
    ====================================  ==================================================================
    Point                                 Reason
    ====================================  ==================================================================
-   ``axis.sv:70``, reset in              The functional bench holds ``test_mode`` low. The scan shift
-   ``test_mode``                         simulation drives it.
+   ``axis.sv:70`` and                    The functional bench holds ``test_mode`` low, so the selects of
+   ``reset_synchronizer.sv:45`` to 47,   the reset bypass never take ``rst_n``. The scan shift check drives
+   resets in ``test_mode``               them.
    ``axis_registers.sv:146``, default    The decoder issues no write to a read-only or unmapped address.
    of the register write
    ``config_decoder.sv:221``, default    No state code lies outside the ten decoder states.
@@ -474,10 +520,55 @@ are listed below.
    bypass
    ====================================  ==================================================================
 
-5.3 Mutants and coverage
-------------------------
+5.5 Project checks
+------------------
 
-MUTANTS
+The project's own checks cover the requirements that the sign-off
+command does not judge. Each is run by the make rule below, and
+``make check-bad`` runs each one on a bad input, where it must fail.
+Every check was seen to fail there. Their results on the final layouts
+are given in the specification, section 15.4.
+
+.. table:: Project checks
+
+   =======================  ===============================================  ============================  =====================
+   Check                    Covers                                           Script                        Make rule
+   =======================  ===============================================  ============================  =====================
+   flat timing              both levels together with extracted parasitics,  ``scripts/flat_timing.py``    ``check-flat-timing``
+                            the converter interface and the partition
+                            budgets (R8)
+   scan shift               shift through every chain of the final           ``scripts/scan_shift.py``     ``check-scan``
+                            netlists, across the partitions (R4)
+   four-state run           no unknown control output after reset            ``scripts/xcheck.py``         ``check-xcheck``
+   rail drops               VDDA drop, and the digital drops summed over     ``scripts/ir_drop.py``        ``check-ir``
+                            both levels (R9)
+   skew across the levels   top registers against the partitions' port       ``scripts/clock_report.tcl``  ``check-clocks``
+                            registers, at the slow and fast corners
+   =======================  ===============================================  ============================  =====================
+
+The bad inputs are listed below.
+
+.. table:: Bad inputs
+
+   ======================  ===================================================================
+   Check                   Bad input and the miss that it gives
+   ======================  ===================================================================
+   flat timing             the functional SDC with 3.0 ns of setup uncertainty, which leaves
+                           boundary setup short by 2.39 ns at the slow corner
+   scan shift              a cut scan input, a scan enable tied low, and ``test_mode`` held
+                           low while shifting, which lets a partition's reset register clear
+                           its chains
+   four-state run          the reset left unknown, which leaves ``cfg_ready`` and
+                           ``pos_valid`` unknown after the reset
+   rail drops              a narrowed VDDA strap (3.98%), and two report files of the
+                           sign-off format whose digital drops sum to 3.15% on VDD
+   skew across the levels  a placed design, whose clock is timed as propagated with no tree
+   ======================  ===================================================================
+
+The floorplan check (``scripts/check_floorplan.py``, ``make
+check-floorplan``) holds the placed and final layouts to the floorplan
+and scan targets, and ``make check-floorplan-bad`` shows it failing on
+a known bad placement.
 
 6 Open items
 ============
@@ -495,4 +586,7 @@ The items below are known and not yet covered.
   their effect on crossings is judged only through the reset values.
 * No run reads a timestamp entry in the cycle in which it is written,
   so the same-entry bypass of the timestamp buffer is not exercised.
-* The gate-level runs have not been made with this bench.
+* The four surviving mutants of the partition's draw have not been
+  analysed (section 5.3).
+* The four-state runs use the RTL only. The netlists run in two states,
+  in the gate-level check of sign-off.

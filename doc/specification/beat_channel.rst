@@ -112,7 +112,7 @@ row.
    =========  =====  =======
    MHz        Gain   dB
    =========  =====  =======
-   0          0      --
+   0          0      -inf
    7.4        0.231  -12.7
    10         0.394  -8.1
    15         0.723  -2.8
