@@ -28,3 +28,5 @@ route-top-9,phase_meter,final (ECO),0.320,0.000,0.041,,0,,,0.562,signoff_top.rst
 route-top-10,phase_meter,final (ECO),0.363,0.000,0.059,125,0,4859777,18960,0.562,signoff_top.rst
 signoff-axis-1,axis,sign-off (PASS),0.129,0.000,0.035,,0,405589,27983,0.562,signoff_axis_1.rst
 signoff-top-4,phase_meter,sign-off (PASS),0.336,0.000,0.038,,0,293744,18960,0.562,signoff_top.rst
+release-1,axis,sign-off (PASS),0.129,0.000,0.035,,0,405589,27983,0.562,release_1.rst
+release-1,phase_meter,sign-off (PASS),0.336,0.000,0.038,,0,293744,18960,0.562,release_1.rst
