@@ -25,3 +25,8 @@ top_supply_layer = "TopMetal1"
 
 [limits]
 ir_drop_pct = 1.5                  # the partition's share of 3% per digital rail
+
+# Outline, fixed at RTL freeze: the die that 56% utilization gives
+[[goal]]
+figure = "die_area_um2"            # 867.84 x 1,186.92 um
+max = 1031000

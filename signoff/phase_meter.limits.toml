@@ -57,3 +57,15 @@ max = 32
 [[goal]]
 figure = "bench_strobe_mhz"        # strobes served in full by the workload
 min = 20
+
+# Outline, fixed at RTL freeze: the die that 56% utilization gives,
+# a 1.6:1 rectangle to within one row
+[[goal]]
+figure = "die_area_um2"            # 3,738.24 x 2,339.82 um
+max = 8747000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.592
+max = 1.608
