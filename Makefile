@@ -87,6 +87,7 @@ PLACE_STAMP_axis := $(call stamp,place-axis,$(FLOW_COMMON) flow/axis/config.mk f
 PLACE_STAMP_phase_meter := $(call stamp,place-phase_meter,$(FLOW_COMMON) flow/phase_meter/config.mk \
                       flow/phase_meter/flow.sdc constraints/phase_meter.func.sdc flow/phase_meter/floorplan.tcl \
                       flow/phase_meter/pins.tcl flow/phase_meter/pdn.tcl flow/phase_meter/supplies.tcl \
+                      flow/phase_meter/fastroute.tcl \
                       flow/phase_meter/rows.tcl flow/phase_meter/regions.tcl flow/phase_meter/synchronizer.tcl \
                       flow/common/tracks.tcl flow/common/scan_replace.tcl flow/common/scan_stitch.tcl \
                       flow/common/write_def.tcl flow/common/report_timing.tcl \

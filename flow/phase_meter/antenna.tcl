@@ -44,13 +44,15 @@ foreach part [$block getInsts] {
             continue
         }
 
-        # Output pin: diode beside every gate input on the net
+        # Output pin: diode beside every gate input on the net. The
+        # diodes themselves are loads too, and are skipped, or a second
+        # run would put a diode beside each of them.
         foreach load [$net getITerms] {
             set inst [$load getInst]
             if { $inst == $part || ![$load isInputSignal] } {
                 continue
             }
-            if { [[$inst getMaster] getType] == "BLOCK" } {
+            if { [[$inst getMaster] getType] == "BLOCK" || [$inst getMaster] == $diode } {
                 continue
             }
             lassign [$inst getLocation] x y

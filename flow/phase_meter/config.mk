@@ -17,6 +17,8 @@ LEVEL_GDS       = $(CONVERTER_GDS) $(AXIS_VIEWS)/axis.gds
 
 include flow/common/settings.mk
 
+export FASTROUTE_TCL = flow/phase_meter/fastroute.tcl
+
 export SDC_FILE  = flow/phase_meter/flow.sdc
 export LEVEL_SDC = flow/phase_meter/flow.sdc
 

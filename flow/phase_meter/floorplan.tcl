@@ -101,9 +101,15 @@ foreach layer {Metal1 Metal2} {
 # ------------------------------------------------------------------
 # Capture buffers
 # ------------------------------------------------------------------
-# The banks sit against the east edge, east of the keep-out ring, one
+# The banks sit near the east edge, east of the keep-out ring, one
 # above the other with a band of capture logic between them. The
 # lower bank is mirrored so that both face that band.
+#
+# A routing channel of 40.32 um is left between the banks and the east
+# edge, inside their blockage. The band's read data climbs to the
+# position pins above the upper bank, and with the banks against the
+# edge it had only the 11 um strip beside them and one TopMetal1 track
+# per column over the bank, where route-top-10 overflowed.
 set banks {}
 foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] == "RM_IHPSG13_1P_256x64_c2_bm_bist" } {
@@ -114,11 +120,12 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 if { [llength $banks] != 2 } {
     utl::error FLW 932 "expected two capture banks, found [llength $banks]"
 }
-set capture_band 120.96
+set capture_band   120.96
+set capture_channel 40.32
 set bank_y $core_y0
 foreach inst $banks orient {MX R0} {
     lassign [macro_size $inst] bank_w bank_h
-    set bank_x [expr { floor(($core_x1 - $bank_w) / 0.48) * 0.48 - 1.92 }]
+    set bank_x [expr { floor(($core_x1 - $bank_w) / 0.48) * 0.48 - 1.92 - $capture_channel }]
     place_macro -macro_name [$inst getName] -location [list $bank_x $bank_y] -orientation $orient
     blockage $block [expr { $bank_x - $halo }] [expr { max($core_y0, $bank_y - $halo) }] \
         $core_x1 [expr { $bank_y + $bank_h + $halo }]

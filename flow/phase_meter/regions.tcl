@@ -234,12 +234,14 @@ dict for {name instances} $named {
 # Reference channel
 # ------------------------------------------------------------------
 # Its detector and accumulator take the band north of the capture
-# rows, as wide as the ring, at half density.
+# rows, as wide as the ring, at 40% density. At half density the wires
+# that leave it north for the partitions overflowed global routing
+# along its north edge.
 set reference [dict get $fenced reference]
 set ref_x0 [expr { $conv_x0 - $keepout }]
 set ref_x1 [expr { $conv_x1 + $keepout }]
 set ref_y0 [expr { $capture_top + $row_height }]
-set ref_y1 [expr { $ref_y0 + 2.0 * [cell_area $reference] / ($ref_x1 - $ref_x0) }]
+set ref_y1 [expr { $ref_y0 + 2.5 * [cell_area $reference] / ($ref_x1 - $ref_x0) }]
 fence $block reference [list [list $ref_x0 $ref_y0 $ref_x1 $ref_y1]] $reference
 
 # ------------------------------------------------------------------
