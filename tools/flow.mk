@@ -18,7 +18,7 @@ SRAM_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
-# $(call synthesize,LEVEL,FILES,SDC,LIBS,LEFS,BLACKBOXES,OUT_DIR)
+# $(call synthesize,LEVEL,FILES,SDC,LIBS,LEFS,BLACKBOXES,OUT_DIR[,SCRIPT])
 # Flops with a scan twin are the only ones synthesis may use, since
 # the layout swaps each for its twin after the floorplan.
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
@@ -33,10 +33,40 @@ define synthesize
 	SYNTH_BLACKBOXES='$(6)' SYNTH_OUT='$(7)' SYNTH_THREADS=$(THREADS) \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=medium \
 	SIGNOFF_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
-	$(SYNTH_EXE) --run-record $(7)/run.json tools/synth.tcl > $(7)/synth.log 2>&1 \
+	$(SYNTH_EXE) --run-record $(7)/run.json $(or $(8),tools/synth.tcl) > $(7)/synth.log 2>&1 \
 	  || { tail -30 $(7)/synth.log; exit 1; }
 	grep -E 'FLOW-040|cells |worst slack' $(7)/synth.log $(7)/results.rpt || true
 endef
+
+# ------------------------------------------------------------------
+# Synthesis by unit
+# ------------------------------------------------------------------
+# Both levels are built twice with the flow's settings, once flat and
+# once with every module kept, and the size of each unit is written
+# into the specification. The netlists feed nothing else. The top
+# reads the partition's hand-off views, which must already exist.
+# Run as: make synth-units UNITS_RUN=NAME [UNITS_DIR=DIR]
+UNITS_DIR   ?= $(BUILD)/units
+UNITS_TABLE  = doc/specification/unit_size.rst
+
+# $(call units_LEVEL,SCRIPT)
+units_axis = $(call synthesize,axis,$(AXIS_RTL_FILES),constraints/axis.func.sdc,\
+  $(call sram_libs,$(SRAM_AXIS),slow_1p08V_125C),$(call sram_lefs,$(SRAM_AXIS)),,$(UNITS_DIR)/$(1)/axis,tools/$(1).tcl)
+units_phase_meter = $(call synthesize,phase_meter,$(RTL_FILES),constraints/phase_meter.func.sdc,\
+  $(call sram_libs,$(SRAM_TOP),slow_1p08V_125C) views/beat_converter_slow.lib $(AXIS_VIEWS)/axis_slow.lib,\
+  $(call sram_lefs,$(SRAM_TOP)) views/beat_converter.lef $(AXIS_VIEWS)/axis.lef,\
+  axis,$(UNITS_DIR)/$(1)/phase_meter,tools/$(1).tcl)
+
+.PHONY: synth-units
+synth-units:
+	$(if $(UNITS_RUN),,$(error synth-units needs a run name, UNITS_RUN=NAME))
+	@test -f $(AXIS_VIEWS)/axis_slow.lib || { echo "no partition views in $(AXIS_VIEWS)"; exit 1; }
+	$(call units_axis,synth)
+	$(call units_axis,synth_units)
+	$(call units_phase_meter,synth)
+	$(call units_phase_meter,synth_units)
+	$(PYTHON) scripts/unit_size.py --run $(UNITS_RUN) --flat $(UNITS_DIR)/synth \
+	  --kept $(UNITS_DIR)/synth_units -o $(UNITS_TABLE)
 
 # ------------------------------------------------------------------
 # Layout
