@@ -414,7 +414,28 @@ the partition and 13,000 cells (0.26 mm2) at the top, after scan, clock
 tree and repair. The partition synthesized to 24,519 cells and
 336,011 um2 of standard cells at FIT_WINDOW = 2, the smallest accepted
 window, and routed to 27,983 cells. No function was cut, and both cores
-were sized again from the measured routed areas.
+were sized again from the measured routed areas. The frozen RTL
+synthesizes to 24,410 cells in the partition and 11,990 in the top's
+own logic (signoff-axis-1, signoff-top-4), about 110,000 in all with
+four partitions. The final layouts hold about 131,000 (route-axis-4,
+route-top-10), against the 81,000 that the plan estimated after scan,
+clock tree and repair.
+
+The synthesized size is given unit by unit below, from run
+synth-units-1. That run built both levels of the frozen RTL with the
+flow's libraries, constraints, dont-use list and effort, once flat as
+the flow does and once with every module kept. Its flat builds match
+the flow's netlists exactly. The kept builds hold 69 more buffers in
+the partition and 84 more at the top, and every other cell type and the
+registers count the same in both. The flat build leaves the nets of its
+tie cells unbuffered. In the kept build each constant enters its
+modules through ports and is buffered there, which accounts for 64 and
+62 of these buffers. The other 5 in the partition lie on inverter
+outputs, and the other 22 at the top mostly on register outputs. The
+Kalman filter, the period accumulator and the beat channel hold four
+fifths of the partition's cells.
+
+.. include:: specification/unit_size.rst
 
 The partition's areas come from run route-axis-1, which routed the
 partition on a provisional core and measured its standard cells at

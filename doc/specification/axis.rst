@@ -343,5 +343,6 @@ with 0.09 ns to spare.
    ==========================  ======  =========
 
 The filter's four 24 x 12 gain products and its 24 x 13 drift product
-take most of its cells. The size after scan, clock tree and repair,
-from which the outline was derived, is given in section 12.1.
+take most of its cells. The size of each unit as built, at
+FIT_WINDOW = 2, and the size after scan, clock tree and repair, from
+which the outline was derived, are given in section 12.1.
