@@ -299,12 +299,25 @@ check-floorplan: final
 	  $(addprefix --lef ,$(LEFS_$(l))) || status=1;) \
 	exit $$status
 
-# Shows the check failing on a known bad placement: exit 1 is a miss,
-# while exit 2 (the check could not run) fails this target too.
+# Shows the check failing on known bad placements. Each case must end
+# in exit 1 (a miss) and print every line that its "# Expected:"
+# comments name. Exit 2 (the check could not run) fails the target.
 check-floorplan-bad:
-	$(PYTHON) scripts/check_floorplan.py --level axis \
-	  --def tests/cases/floorplan/axis_bad.def --config tests/cases/floorplan/axis_bad.mk \
-	  $(addprefix --lef ,$(AXIS_LEFS)); test $$? -eq 1
+	@bad() { \
+	  echo "== $$2"; \
+	  output=$$($(PYTHON) scripts/check_floorplan.py --level $$1 --def tests/cases/floorplan/$$2.def \
+	    --config tests/cases/floorplan/$$3.mk $$4); status=$$?; \
+	  echo "$$output"; \
+	  test $$status -eq 1 || { echo "$$2: exit $$status, wanted 1"; return 1; }; \
+	  expected=$$(sed -n 's/^# Expected: //p' tests/cases/floorplan/$$2.def); \
+	  test -n "$$expected" || { echo "$$2: no expected line"; return 1; }; \
+	  echo "$$expected" | while IFS= read -r line; do \
+	    echo "$$output" | grep -qxF "$$line" || { echo "$$2: missing '$$line'"; exit 1; }; \
+	  done; \
+	}; \
+	bad axis axis_bad axis_bad '$(addprefix --lef ,$(AXIS_LEFS))' && \
+	bad phase_meter top_wrong_side top_pins '$(addprefix --lef ,$(CELL_LEFS))' && \
+	bad phase_meter top_extra_pin top_pins '$(addprefix --lef ,$(CELL_LEFS))'
 
 # ------------------------------------------------------------------
 # Pictures

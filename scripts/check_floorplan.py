@@ -18,6 +18,7 @@ UTILIZATION_BAND = 0.02
 PARTITION_CHANNEL_MAX = 40.0
 CONVERTER_KEEPOUT = 30.0
 CHAIN_LENGTH_MAX = 3500
+SIGNAL_PINS = {"axis": 291, "phase_meter": 160}
 ALLOWED_ORIENTATIONS = {"N", "FN", "FS"}
 ROUTING = {
     "axis": {"signal": "Metal5", "supply": "TopMetal1"},
@@ -95,8 +96,11 @@ def read_def(path):
         name = match.group(1)
         layers = re.findall(r"LAYER\s+(\S+)", entry)
         place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        # The converter's VDDA pin is written without SPECIAL, so a
+        # supply pin is also known by its use.
         pins[name] = {
-            "special": "+ SPECIAL" in entry,
+            "supply": "+ SPECIAL" in entry or bool(use and use.group(1) in ("POWER", "GROUND")),
             "layers": layers,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
@@ -216,22 +220,28 @@ def pin_side(pin, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(design, rules, report, misses):
-    placed = 0
+def check_pins(design, rules, expected, report, misses):
+    signal = 0
+    sides = {}
     for name, pin in design["pins"].items():
-        if pin["special"]:
+        if pin["supply"]:
             continue
+        signal += 1
         if pin["x"] is None:
             misses.append(f"pin {name} is not placed")
             continue
-        placed += 1
         side = pin_side(pin, design["die"])
+        sides[side] = sides.get(side, 0) + 1
         for pattern, wanted in rules:
             if re.match(pattern, name):
                 if side not in wanted:
                     misses.append(f"pin {name} on the {side} edge, wanted {'/'.join(wanted)}")
                 break
-    report.append(f"signal pins {placed}")
+        else:
+            misses.append(f"pin {name} matches no side rule")
+    report.append(f"signal pins {signal} ({', '.join(f'{n} {s}' for s, n in sorted(sides.items()))})")
+    if signal != expected:
+        misses.append(f"signal pins {signal}, wanted {expected}")
 
 
 def check_chains(design, chains, synchronizers, report, misses):
@@ -272,6 +282,8 @@ def check_chains(design, chains, synchronizers, report, misses):
     for k in range(chains):
         net = nets_of.get(("PIN", f"scan_in[{k}]"))
         length, inversions, last = 0, 0, None
+        if net is None:
+            misses.append(f"chain {k} has no net at scan_in[{k}]")
         hops = []
         while net is not None:
             following = successors(net)
@@ -331,7 +343,7 @@ def check_routing(design, settings, level, report, misses):
         misses.append(f"MAX_ROUTING_LAYER is {layer}, wanted {wanted['signal']} at most")
     supply_pin_layers = set()
     for pin in design["pins"].values():
-        if pin["special"]:
+        if pin["supply"]:
             supply_pin_layers |= set(pin["layers"])
     if not supply_pin_layers or not supply_pin_layers <= set(wanted["supply"].split()):
         misses.append(f"supply pins on {sorted(l for l in supply_pin_layers if l)}, "
@@ -348,7 +360,7 @@ def check_routing(design, settings, level, report, misses):
 # Levels
 # ------------------------------------------------------------------
 def check_axis(design, sizes, core, macros, report, misses):
-    check_pins(design, [(r".*", ("south",))], report, misses)
+    check_pins(design, [(r".*", ("south",))], SIGNAL_PINS["axis"], report, misses)
     for name, component in macros.items():
         if component["orient"] not in ("N", "FN"):
             misses.append(f"SRAM {name} pins do not face south ({component['orient']})")
@@ -373,7 +385,7 @@ def check_top(design, sizes, core, macros, report, misses):
         (r"(clk|rst_n)$", ("south",)),
         (r"beat_", ("south",)),
     ]
-    check_pins(design, rules, report, misses)
+    check_pins(design, rules, SIGNAL_PINS["phase_meter"], report, misses)
 
     partitions = sorted((c for c in macros.values() if c["master"] == "axis"), key=lambda c: c["x"])
     names = [n for n, c in sorted(macros.items(), key=lambda item: item[1]["x"]) if c["master"] == "axis"]

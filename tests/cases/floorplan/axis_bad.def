@@ -4,6 +4,12 @@
 # The gain table is rotated and lies in the south half, a pin sits on
 # the north edge, chain 1 is broken, one flop has no scan and the
 # supply pins are on Metal5.
+# Expected: MISS macro u_gain_ram.u_sram is rotated (W)
+# Expected: MISS gain table reaches into the south half
+# Expected: MISS pin scan_in[1] on the north edge, wanted south
+# Expected: MISS chain 1 forks or stops after third (0 successors)
+# Expected: MISS 1 flops without scan, such as plain
+# Expected: MISS supply pins on ['Metal5'], wanted TopMetal1
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
