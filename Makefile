@@ -212,13 +212,79 @@ abstract_view = $(call pnr_script,$(1),flow/common/abstract.tcl,$(3)/$(2).log,\
 
 $(AXIS_VIEWS)/axis.lef: $(AXIS_VIEWS)/views.done
 
-# Everything chip integration takes, for both levels
-views: $(foreach l,$(LEVELS),$(BUILD)/$(l)/handoff/views.done)
+# The project's SDC counts its port budgets from a clock arrival that
+# the sign-off helper finds. Each mode is written back by the timer on
+# the final database with that reference resolved, so that the hand-off
+# SDC sources nothing. It has a stamp of its own, because a rewrite of
+# the partition's views would send the top back to synthesis.
+HANDOFF_SDC_STAMP := $(call stamp,handoff-sdc,scripts/handoff_sdc.tcl $(wildcard constraints/*.sdc))
+HANDOFF_COMMIT    := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+
+$(BUILD)/%/handoff/sdc.done: $(BUILD)/%/final.done $(HANDOFF_SDC_STAMP)
+	mkdir -p $(@D)
+	$(foreach m,func shift,$(call pnr_script,$*,scripts/handoff_sdc.tcl,$(@D)/$*.$(m).sdc.log,\
+	  HANDOFF_MODE=$(m) HANDOFF_SDC=constraints/$*.$(m).sdc HANDOFF_OUT=$(@D)/$*.$(m).sdc \
+	  HANDOFF_ODB=$(BUILD)/$*/final/$*.odb HANDOFF_SPEF=$(BUILD)/$*/final/$*.spef \
+	  HANDOFF_COMMIT=$(HANDOFF_COMMIT) SLOW_LIB_FILES='$(SLOW_LIBS_$*)' FAST_LIB_FILES='$(FAST_LIBS_$*)')$(newline))
+	touch $@
+
+HANDOFF_CONVERTER = views/beat_converter.lef $(foreach c,slow typ fast,views/beat_converter_$(c).lib)
+
+# Everything chip integration takes, for both levels, each file read
+# back once before the target passes
+views: $(foreach l,$(LEVELS),$(BUILD)/$(l)/handoff/views.done $(BUILD)/$(l)/handoff/sdc.done)
 	mkdir -p $(HANDOFF)
 	$(foreach l,$(LEVELS),cp $(BUILD)/$(l)/handoff/$(l).lef $(BUILD)/$(l)/handoff/$(l).gds \
 	  $(BUILD)/$(l)/handoff/$(l)_*.lib $(BUILD)/$(l)/final/$(l).v $(BUILD)/$(l)/final/$(l).spef \
-	  constraints/$(l).func.sdc constraints/$(l).shift.sdc $(HANDOFF)/$(newline))
-	ls $(HANDOFF)
+	  $(BUILD)/$(l)/handoff/$(l).func.sdc $(BUILD)/$(l)/handoff/$(l).shift.sdc $(HANDOFF)/$(newline))
+	cp $(HANDOFF_CONVERTER) $(HANDOFF)/
+	$(MAKE) --no-print-directory check-views
+	ls -l $(HANDOFF)
+
+# ------------------------------------------------------------------
+# Hand-off views read back
+# ------------------------------------------------------------------
+# The GDS in KLayout, each LEF and Liberty in the timer with three
+# instances linked, and each netlist under its hand-off SDC of either
+# mode with nothing but the hand-off folder and the kit.
+VIEWS_DIR       ?= $(HANDOFF)
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_KIT_GDS    = $(foreach m,$(SRAM_AXIS) $(SRAM_TOP),$(SRAM_DIR)/gds/$(m).gds)
+VIEWS_TECH_LEF   = $(STDCELL_DIR)/lef/sg13g2_tech.lef
+
+views_lefs_axis        = $(VIEWS_TECH_LEF) $(AXIS_LEFS)
+views_lefs_phase_meter = $(VIEWS_TECH_LEF) $(CELL_LEFS) $(call sram_lefs,$(SRAM_TOP)) \
+                         $(1)/beat_converter.lef $(1)/axis.lef
+views_libs_axis        = $(CELL_LIB_$(2)) $(call sram_libs,$(SRAM_AXIS),$(SRAM_CORNER_$(2)))
+views_libs_phase_meter = $(CELL_LIB_$(2)) $(call sram_libs,$(SRAM_TOP),$(SRAM_CORNER_$(2))) \
+                         $(1)/beat_converter_$(2).lib $(1)/axis_$(2).lib
+
+# $(call views_gds,LEVEL,DIR)
+views_gds = $(PYTHON) scripts/check_views.py --gds $(2)/$(1).gds --top $(1) --lef $(2)/$(1).lef \
+  --netlist $(2)/$(1).v $(addprefix --kit-gds ,$(VIEWS_KIT_GDS))
+
+# $(call views_block,CELL,CORNER,LEF,LIB,LOG)
+views_block = $(call pnr_script,$(1),scripts/check_views.tcl,$(5),VIEWS_PART=block VIEWS_CELL=$(1) \
+  VIEWS_CORNER=$(2) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(3) VIEWS_LIB=$(4) VIEWS_WORK=$(dir $(5)))
+
+# $(call views_netlist,LEVEL,SDC,DIR,LOG)
+views_netlist = $(call pnr_script,$(1),scripts/check_views.tcl,$(4),VIEWS_PART=netlist VIEWS_SDC=$(2) \
+  VIEWS_NETLIST=$(3)/$(1).v VIEWS_SPEF=$(3)/$(1).spef VIEWS_LEFS='$(call views_lefs_$(1),$(3))' \
+  SLOW_LIB_FILES='$(call views_libs_$(1),$(3),slow)' FAST_LIB_FILES='$(call views_libs_$(1),$(3),fast)')
+
+.PHONY: check-views
+
+# $(call views_block_in,CELL,CORNER) and $(call views_netlist_in,LEVEL,MODE) on VIEWS_DIR
+views_block_in   = $(call views_block,$(1),$(2),$(VIEWS_DIR)/$(1).lef,$(VIEWS_DIR)/$(1)_$(2).lib,\
+                     $(VIEWS_CHECK_DIR)/$(1)_$(2).log)
+views_netlist_in = $(call views_netlist,$(1),$(VIEWS_DIR)/$(1).$(2).sdc,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/$(1)_$(2).log)
+
+check-views:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(foreach l,$(LEVELS),$(call views_gds,$(l),$(VIEWS_DIR))$(newline))
+	$(foreach l,$(LEVELS) beat_converter,$(foreach c,slow typ fast,$(call views_block_in,$(l),$(c))$(newline)))
+	$(foreach l,$(LEVELS),$(foreach m,func shift,$(call views_netlist_in,$(l),$(m))$(newline)))
+	@grep -h '^VIEWS PASS' $(VIEWS_CHECK_DIR)/*.log
 
 # ------------------------------------------------------------------
 # Sign-off

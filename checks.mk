@@ -16,7 +16,8 @@ CHECK_TARGETS += check-flat-timing check-clocks check-scan check-xcheck check-ir
 
 .PHONY: checks check-bad check-flat-timing check-clocks check-scan check-scan-axis \
         check-scan-phase_meter check-xcheck check-ir check-ir-analog check-ir-digital \
-        check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad
+        check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad \
+        check-views-bad
 
 checks: check-flat-timing check-clocks check-scan check-xcheck check-ir
 
@@ -203,7 +204,34 @@ check-ir-bad:
 	  --report phase_meter=tests/cases/checks/ir_top_report.json)
 
 # ------------------------------------------------------------------
+# Hand-off views read back
+# ------------------------------------------------------------------
+# Damaged copies of the good views: the top's GDS with the converter
+# stub emptied, its slow Liberty cut short, and its func SDC with the
+# sign-off helper sourced again. Each read-back must miss with its own
+# message.
+VIEWS_BAD = $(CHECK_DIR)/bad/views
+
+views_bad_liberty = $(call views_block,phase_meter,slow,$(HANDOFF)/phase_meter.lef,$(VIEWS_BAD)/phase_meter_slow.lib,\
+                      $(VIEWS_BAD)/liberty.log)
+views_bad_sdc     = $(call views_netlist,phase_meter,$(VIEWS_BAD)/phase_meter.func.sdc,$(HANDOFF),$(VIEWS_BAD)/sdc.log)
+
+check-views-bad:
+	mkdir -p $(VIEWS_BAD)
+	$(PYTHON) tests/cases/views/empty_cell.py $(HANDOFF)/phase_meter.gds beat_converter $(VIEWS_BAD)/phase_meter.gds
+	cp $(HANDOFF)/phase_meter.lef $(HANDOFF)/phase_meter.v $(VIEWS_BAD)/
+	$(call check_miss,views_gds,$(call views_gds,phase_meter,$(VIEWS_BAD)))
+	grep -q 'VIEWS GDS FAIL phase_meter: beat_converter is referenced and holds nothing' $(CHECK_DIR)/bad/views_gds.log
+	head -c 200000 $(HANDOFF)/phase_meter_slow.lib > $(VIEWS_BAD)/phase_meter_slow.lib
+	( $(views_bad_liberty) ); test $$? -eq 1
+	grep -q "^VIEWS FAIL $(VIEWS_BAD)/phase_meter_slow.lib can't be read" $(VIEWS_BAD)/liberty.log
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/phase_meter.func.sdc; } > $(VIEWS_BAD)/phase_meter.func.sdc
+	( $(views_bad_sdc) ); test $$? -eq 1
+	grep -q '^VIEWS FAIL .* sources /opt/signoff/sdc.tcl, which the views do not hold' $(VIEWS_BAD)/sdc.log
+
+# ------------------------------------------------------------------
 # Every check on a bad input
 # ------------------------------------------------------------------
-check-bad: check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad
+check-bad: check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad \
+           check-views-bad
 

@@ -1,0 +1,603 @@
+.. ==================================================================
+.. integration.rst             Integration notes for the chip team
+.. ==================================================================
+
+=================================
+Libbycreek-PM integration notes
+=================================
+
+1 Design
+========
+
+Libbycreek-PM is released to chip integration as version 1.0. The block
+``phase_meter`` measures four interferometer axes at 133.33 MHz and
+reports one 64-bit position word for each axis at each position strobe.
+The stage controller chip places three blocks for its twelve axes. Each
+block holds its own beat converter, four instances of the hardened
+partition ``axis``, two SRAMs of the PDK at its top level and two
+inside each partition.
+
+The block is hard. Its netlist, layout and timing are fixed, and the
+chip sees it through the views of section 2. Ports, registers and
+position words are specified in the Libbycreek-PM interface document.
+
+Every figure below names the run that made it, as the runs are named
+in the run table of the repository. Run release-1 is a clean build of
+both levels that passed sign-off, and its layouts equal those of
+route-axis-4 and route-top-10. Figures marked *hand-off check* were
+measured on the final layouts in the build folder at commit 96032fe,
+by ``make views`` (section 2.2) and by reports of the timer with the
+project's SDC. Their router slacks equal those of route-axis-4 and
+route-top-10 (+0.247 ns and +0.363 ns setup, +0.048 ns and +0.059 ns
+hold). They use the router's extraction, not sign-off's, which has
+about 12% more capacitance at the slow corner.
+
+2 Hand-off views
+================
+
+2.1 Files
+---------
+
+``make views`` writes every view into ``build/handoff``. The files for
+the block are listed below. The partition's views (``axis.*``) are
+included because the block's netlist instantiates the partition, and
+the converter's views because both the netlist and the GDS hold it.
+
+.. table:: Hand-off files
+
+   ===============================  ====================================================  ========================
+   File                             Content                                               Corner or mode
+   ===============================  ====================================================  ========================
+   ``phase_meter.gds``              layout with the partitions, the PDK's SRAMs, the      none
+                                    converter stub and the fill cells merged
+   ``phase_meter.lef``              abstract: outline, pins, obstructions                 none
+   ``phase_meter_slow.lib``         timing model                                          slow, 1.08 V, 125 C
+   ``phase_meter_typ.lib``          timing model                                          typical, 1.20 V, 25 C
+   ``phase_meter_fast.lib``         timing model                                          fast, 1.32 V, -40 C
+   ``phase_meter.v``                routed netlist, partitions as ``axis`` instances      none
+   ``phase_meter.spef``             the router's extraction of the final layout           one for all corners
+   ``phase_meter.func.sdc``         constraints, budgets resolved (section 2.3)           ``func``
+   ``phase_meter.shift.sdc``        constraints, budgets resolved                         ``shift``
+   ``axis.*``                       the same set for the partition                        as above
+   ``beat_converter.lef``           the project's abstract of the converter               none
+   ``beat_converter_*.lib``         the project's timing views of the converter           slow, typical, fast
+   ===============================  ====================================================  ========================
+
+Each timing model is written from the layout in a session of its own
+corner, with the standard cells and the converter at that corner. The
+SRAMs are taken at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m55C,
+so the fast model holds the SRAMs at -55 C and the cells at -40 C. The
+nominal voltages and temperatures above are those that the read-back
+of section 2.2 found in each file.
+
+The models carry the block's clock insertion inside their arcs and no
+source latency. They are written in mode ``func``. ``scan_en`` and
+``test_mode`` therefore carry no arcs, and the timing of mode ``shift``
+at the ports is given only by the shift SDC with the netlist and SPEF.
+``strobe`` and ``rst_n`` carry a setup arc against ``clk`` and no hold
+arc, because the block's constraints void their hold checks.
+
+The netlist leaves out the physical cells: fill cells and the antenna
+diodes that the router inserted (2,395 at the top and 16 in each
+partition, hand-off check). The GDS and the SPEF hold the diodes, so a
+timer warns on each diode pin in the SPEF and leaves its load out.
+
+2.2 Read-back
+-------------
+
+``make views`` fails unless every file is read back by the program
+that integration would use. The checks are listed below.
+
+.. table:: Read-back of the views
+
+   ======================  ======================  ===============================================================
+   Views                   Program                 Passes when
+   ======================  ======================  ===============================================================
+   GDS of each level       KLayout                 one top cell, no cell referenced and undefined, no empty cell
+                                                   but those that the PDK's own SRAM layouts hold empty, every
+                                                   master of the netlist drawn, extent equal to the abstract
+   LEF and Liberty of the  timer                   three instances written from the abstract's pins link against
+   block, the partition                            the Liberty, every pin has the same name and direction in both,
+   and the converter                               the nominal corner is right and a path is timed through each
+                                                   instance, at each of the three corners
+   netlist, SPEF and SDC   timer                   the netlist links against the PDK and the hand-off LEF and
+   of each level                                   Liberty, the SDC reads without sourcing a file, and its setup
+                                                   and hold slacks at both corners equal those of the project's
+                                                   SDC on the final database within 1 ps
+   ======================  ======================  ===============================================================
+
+The hand-off check passed every item. Its results for the block are
+given below.
+
+.. table:: Read-back results of the block, hand-off check
+
+   ==============================  ============================================================
+   View                            Result
+   ==============================  ============================================================
+   ``phase_meter.gds``             407 cells, 54 masters of the netlist drawn, 8 empty cells,
+                                   each empty in the PDK's SRAM layout, extent 3,738.24 x
+                                   2,339.82 um
+   ``phase_meter.lef`` and         160 signal pins, supplies VDD, VDDA and VSS, three
+   ``phase_meter_*.lib``           instances linked and timed at every corner
+   ``phase_meter.func.sdc``        setup +0.3630 ns slow, +0.8015 ns fast, hold +0.1119 ns
+                                   slow, +0.0586 ns fast, equal to the project's SDC
+   ``phase_meter.shift.sdc``       setup +0.5059 ns slow, hold +0.0586 ns fast, equal
+   ==============================  ============================================================
+
+``make check-views-bad`` shows the read-back failing on damaged copies
+of good views: the GDS with the converter stub emptied, the slow
+Liberty cut short, and the func SDC with the sign-off helper sourced
+again.
+
+2.3 Constraints
+---------------
+
+The project's constraints count every port budget from the mean clock
+arrival at the level's own registers, which a helper of the sign-off
+command finds on the built tree. The hand-off SDC holds no such call.
+``scripts/handoff_sdc.tcl`` reads the project's SDC on the final
+database with the routed clock propagated, and the timer's
+``write_sdc`` writes it back with each port delay referred to the clock
+pin of the register nearest the mean arrival at both corners
+(``-reference_pin``). The head of each file names that pin, the mean
+arrivals and the slacks that the read-back compares.
+
+The reference pin of the block is
+``u_capture.hold_data[0][14]$_DFFE_PP_/CLK`` (hand-off check). Read
+the SDC with the block's netlist, its SPEF and a propagated clock. An
+OpenSTA 3.1.0 session without access to the sign-off command's files
+read the block's func SDC with ``phase_meter.v`` and
+``phase_meter.spef`` alone and gave setup +0.364 ns and hold
++0.040 ns. The layout tool's timer gives +0.363 ns and +0.059 ns on
+the same files. The 18 ps of hold between the two timers was not
+traced.
+
+3 Outline, pins and routing
+===========================
+
+3.1 Outline
+-----------
+
+The block is 3,738.24 x 2,339.82 um (8.747 mm2) with its origin at the
+south-west corner, and its core lies 9.60 um inside the east and west
+edges and 7.56 um inside the north and south edges (route-top-10). It
+is placed in its own orientation only (R0), because the converter's
+pins and the partitions' order are fixed against its edges.
+
+3.2 Pins
+--------
+
+All 160 signal pins lie on three edges, as listed below (abstract of
+the hand-off check, the same sides as route-top-10).
+
+.. table:: Signal pins by side
+
+   ======  ==================================================  =====  =======  ===========================
+   Side    Ports                                               Pins   Layer    y or x (um)
+   ======  ==================================================  =====  =======  ===========================
+   east    ``pos_``                                            67     Metal3   y = 408.66 to 576.66
+   east    ``cfg_``, ``rsp_``                                  70     Metal3   y = 1,000.86 to 1,101.66
+   west    ``scan_en``, ``test_mode``, ``scan_in``,            10     Metal3   y = 389.34 to 1,147.02
+           ``scan_out``
+   west    ``strobe``                                          1      Metal3   y = 1,085.28
+   south   ``rst_n``, ``clk``                                  2      Metal2   x = 1,447.20 and 1,448.16
+   south   ``beat_p``, ``beat_n``                              10     Metal2   x = 1,819.68 to 1,918.56
+   ======  ==================================================  =====  =======  ===========================
+
+The ``clk`` pin is an input of 34.1 fF at the slow corner and 36.9 fF
+at the fast corner (hand-off Liberty). ``beat_p`` and ``beat_n`` are
+analog and connect straight to the converter's pins above them. They
+must never be buffered, and they carry no timing.
+
+3.3 Routing over the block
+--------------------------
+
+The chip may route nothing over the block. The block routes its signals
+up to TopMetal1 and uses TopMetal2 for its grid, and the abstract
+obstructs every layer from Metal1 to TopMetal2 over the whole outline.
+SG13G2 has no metal above TopMetal2, so the chip reaches the block only
+at the pins of its edges.
+
+The converter lies inside the outline at x = 1,509.12 um, y = 37.80 um
+with its assumed 720 x 360 um outline, and its 30 um keep-out ring spans
+x = 1,479.12 to 2,259.12 um and y = 7.56 to 427.80 um (route-top-10). No
+cell and no signal wire but the converter's own nets may lie over the
+macro or the ring. This rule holds at the chip level too. The
+obstruction keeps the chip's wires off the outline, and below the
+block's south edge only the beat, VDDA and VSS nets of the converter
+should approach the edge between x = 1,479.12 and 2,259.12 um.
+
+4 Supplies
+==========
+
+4.1 Pins and straps
+-------------------
+
+The chip's grid must join the block's grid at the pins listed below
+(abstract of the hand-off check). All positions are in um from the
+block's origin.
+
+.. table:: Supply pins
+
+   ======  =========  =====  ==================================================================
+   Pin     Layer      Count  Shapes
+   ======  =========  =====  ==================================================================
+   VDD     TopMetal2  38     horizontal straps 6.00 um wide, centred at y = 83.16 + 60.48 k
+                             (k = 0 to 37), from x = 9.60 to 3,728.64
+   VSS     TopMetal2  38     horizontal straps 6.00 um wide, centred at y = 52.92 + 60.48 k
+                             (k = 0 to 37), from x = 9.60 to 3,728.64
+   VSS     TopMetal1  2      40 x 2 um on the south edge at x = 1,609.12 and 2,089.12
+   VDDA    TopMetal1  2      40 x 2 um on the south edge at x = 1,689.12 and 2,009.12
+   ======  =========  =====  ==================================================================
+
+The six lowest VDD straps and the seven lowest VSS straps stop at the
+converter's ring and run from x = 9.60 to 1,477.12 um and from 2,261.12
+to 3,728.64 um, so each half must be joined from its own edge. Every
+strap ends at the core edge, 9.60 um inside the block's east or west
+edge. The chip's TopMetal2 straps must meet them end-on at the same
+positions and widths, because no layer above can reach them.
+
+The south VSS pins and the VDDA pins feed the converter through 40 um
+TopMetal1 straps. The converter's 45 mA returns through a 20 um
+TopMetal2 strap that joins its VSS to the digital grid, so VSS is one
+net (Libbycreek-PM specification, section 13.1). The chip should still join the two south VSS pins, as the
+converter's own return beside VDDA.
+
+VDDA is the converter's own 1.2 V analog rail. It must be fed from a
+supply of its own, kept apart from VDD, and deliver 45 mA into the two
+VDDA pins of each block (22.5 mA a pin), 135 mA for three blocks.
+
+4.2 Static drop
+---------------
+
+The limits of the table below hold from the chip's supply to every
+cell of the block. The block's own drop was taken at the workload's
+power of 181.5 mW (typical corner, of which 54.0 mW is the converter on
+VDDA) with ideal supplies at its pins, the top's in signoff-top-4 and
+the partition's in signoff-axis-1, and the partition's drop adds to the
+top's. What is left of each limit may be
+spent by the chip between its supply and the block's pins.
+
+.. table:: Static drop by rail
+
+   ======  =====================  ==========  ==========  ==================  ====================
+   Rail    Limit                  Top         Partition   Block               Left at the pins
+   ======  =====================  ==========  ==========  ==================  ====================
+   VDD     3% (36.0 mV)           0.100%      0.033%      0.133% (1.60 mV)    2.867% (34.4 mV)
+   VSS     3% (36.0 mV)           0.724%      0.027%      0.751% (9.01 mV)    2.249% (27.0 mV)
+   VDDA    2% at 45 mA (24.0 mV)  0.043%                  0.043% (0.52 mV)    1.957% (23.5 mV)
+   ======  =====================  ==========  ==========  ==================  ====================
+
+The same drops passed the own rail checks of release-1. The VDDA path
+from the chip's source to the two pins of a block may therefore have at
+most 23.5 mV / 45 mA = 0.52 ohm. The digital rails carry about
+127.5 mW / 1.2 V = 106 mA for each block at the workload.
+
+5 Clock
+=======
+
+5.1 Insertion delay
+-------------------
+
+``clk`` is the block's only clock, 133.33 MHz in mode ``func`` and
+25 MHz in mode ``shift``. The block builds its own tree from the
+``clk`` pin to its registers, its SRAMs, the converter's clock pin and
+the four partitions. The delays from the pin are listed below.
+
+.. table:: Clock insertion from the ``clk`` pin
+
+   ======================================  ================  ================  ===========================
+   Sinks                                   Slow              Fast              Run
+   ======================================  ================  ================  ===========================
+   mean of the top's own registers         3.70 ns           1.67 ns           release-1, clock report
+   the top's own registers, range          3.47 to 3.70 ns   1.55 to 1.62 ns   hand-off check
+   partitions' port registers              3.67 to 3.79 ns                     route-top-10
+   converter clock pin (sampling edge)     3.57 ns           1.59 ns           route-top-10, flat timing
+   reference pin of the hand-off SDC       3.553 ns          1.579 ns          hand-off check, mean
+   ======================================  ================  ================  ===========================
+
+The first and the last rows differ by the extraction. Sign-off's
+extraction gives the mean of 3.70 ns (also signoff-top-4), and the
+router's gives 3.553 ns. The skew across the levels is 0.140 to
+0.152 ns at the slow corner and 0.075 to 0.086 ns at the fast corner
+(release-1).
+
+5.2 The chip's tree
+-------------------
+
+Every port budget of section 8 counts from the mean arrival at the
+block's registers, which lies about half a period after the edge at the
+``clk`` pin. The chip's registers that drive or capture the block's
+synchronous ports must therefore be clocked together with the block's
+registers, not with its ``clk`` pin. The chip's tree must bring the
+edge to the ``clk`` pin earlier than to those registers by the block's
+insertion, 3.70 ns at the slow corner and 1.67 ns at the fast corner.
+
+Any difference between the chip's interface registers and the block's
+mean arrival comes out of the budgets in full, from setup on one side
+of the port and from hold on the other. A tree that treats the ``clk``
+pin as an ordinary sink would clock the chip's registers about 3.7 ns
+early, which is more than the 3.0 ns budgets themselves. The Liberty
+models carry the insertion in their arcs, so a chip timer that uses
+them shows such an error in its slack. The insertion at the fast corner
+is 45% of that at the slow corner, so a chip tree built from other
+cells must be checked at both corners with the models of each.
+
+The converter samples at its own clock pin, and every instant that the
+block reports counts from that sampling edge.
+
+6 Three blocks on one chip
+==========================
+
+Each block measures every instant against its own converter's sampling
+edges and its own timebase, so one block's words are consistent
+without the others. For the three blocks' words to refer to one time,
+the three must share the signals below.
+
+.. table:: Signals shared by the three blocks
+
+   ===========  ====================================================  ===========================================
+   Signal       Requirement                                           Effect of a spread
+   ===========  ====================================================  ===========================================
+   ``clk``      one source, with the three ``clk`` pins balanced      the three timebases count the same edges
+                                                                      only from one source
+   ``strobe``   one driver, with matched delay to the three           adds straight to the difference between the
+                ``strobe`` pins                                       times that the three groups refer to
+   ``rst_n``    released at the same clock edge in all three blocks   the timebases and strobe sequence numbers
+                                                                      differ by the edges between the releases
+   ===========  ====================================================  ===========================================
+
+The block holds its own wire from the ``strobe`` pin to the
+synchronizer's first stage under 1.0 ns, because that delay adds to the
+error of every strobe instant, and it takes 0.16 ns (route-top-10). The
+chip's strobe net adds to that error in the same way. A strobe edge
+that falls within the spread of the clock and strobe arrivals at the
+three blocks is taken by one block an edge later than by another, and
+their instants then differ by one cycle (256 units, 7.5 ns). For
+strobes that are random against the clock, a spread of s puts
+s / 7.5 ns of them one cycle apart. Each
+word stays within the synchronizer's half cycle of its own strobe.
+
+The release of ``rst_n`` must be launched by a register of the chip on
+``clk``, clocked with the block's registers as in section 5.2, and
+reach the three ``rst_n`` pins in the same cycle. The block's Liberty
+times that release as a setup arc against ``clk``. It holds no removal
+arc, so the chip's launch register and wire must make up that side
+themselves. Inside the block the pin reaches the reset synchronizer in
+1.01 ns at the slow corner and 0.43 ns at the fast corner (hand-off
+check). Strobes must start no sooner than 4 cycles after the release,
+so that the first strobe is taken by all three blocks and their
+sequence numbers agree.
+
+7 Reset and start-up
+====================
+
+7.1 Reset sequence
+------------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. The hardware reset clears every register but no SRAM. The
+release takes the steps below, in edges from R0, the first edge at
+which the synchronizer samples ``rst_n`` high.
+
+.. table:: Release of the hardware reset
+
+   ==============================================================  =========
+   Event                                                           Edge
+   ==============================================================  =========
+   the top's registers leave reset                                 after R1
+   the timebase loads 1, and k - 1 at edge Rk                      R2
+   ``cfg_ready`` first rises, the partitions' ``rst_n`` rise       after R2
+   the partitions' retiming registers release                      R3
+   earliest first sample of a strobe that is taken                 R4
+   ``strobe_valid`` of that strobe                                 after R6
+   ==============================================================  =========
+
+While ``rst_n`` is low and until these steps have passed,
+``cfg_ready``, ``rsp_valid`` and ``pos_valid`` are low and no strobe is
+taken (Libbycreek-PM interface, section 8). If the reference beat never
+appears, REFERENCE_STATUS reports it lost 64 cycles after the top's
+reset is released.
+
+7.2 Start-up
+------------
+
+After the hardware reset every axis is held in soft reset with
+CONTROL.run at 0, because its gain table holds no gains. The stage
+controller must load each axis's gain table and then start the axis.
+
+1. Write the 256 gain entries of each axis to addresses 0x200 to
+   0x3FF, K1 at the even and K2 at the odd address. A request packet
+   carries at most 256 words, so each axis takes two packets, and the
+   four tables of a block take at least 2,048 cycles on the
+   configuration stream.
+2. Write OFFSET, HYSTERESIS, COEFFICIENT_0 to 3 and SETTLE_COUNT where
+   their reset values do not suit.
+3. Write 1 to CONTROL.run of each axis.
+
+The first crossing after the run begins loads the filter, and the axis
+settles after SETTLE_COUNT updates (64 after reset). Every strobe gives
+a group of four words in every state, flagged as below.
+
+.. table:: Word flags by state of an axis
+
+   ==============================  =======  ========  ======  =====
+   State                           running  settling  valid   lost
+   ==============================  =======  ========  ======  =====
+   soft reset (after reset)        0        1         0       0
+   running, not settled            1        1         0       0
+   running and settled             1        0         1       0
+   lost (until a soft reset)       1        0 or 1    0       1
+   ==============================  =======  ========  ======  =====
+
+The STATUS register of each axis shows the same states. The reference rate that the axes use is
+0 until the first estimate is finished, about 110 cycles after the
+first reference crossing at 20 MHz.
+
+8 Port budgets
+==============
+
+The stage controller and the chip's wiring must meet the budgets
+below. Each budget is the time outside the block, counted from the
+mean clock arrival at the block's registers (section 5), with 0.25 ns
+of setup uncertainty in the period. An input budget covers the chip's
+register, its wire and the pin. An output budget covers the pin, the
+chip's wire and its capture register's setup. Every minimum delay is
+0.0 ns, so the chip must hold each input until the block's registers
+have taken the edge, and its capture of an output may need no hold
+beyond that edge. The budgets hold with a ``sg13g2_buf_4`` driving each input and
+15 fF on each output, and the Liberty models give the block's own
+delays at other slews and loads.
+
+.. table:: Port budgets
+
+   ===============================================  =====  ==============  ===============
+   Ports                                            Mode   Budget outside  Left inside
+   ===============================================  =====  ==============  ===============
+   ``cfg_valid``, ``cfg_data``, ``cfg_last``        func   3.0 ns          4.25 ns
+   ``cfg_ready``                                    func   3.0 ns          4.25 ns
+   ``rsp_ready``, ``pos_ready``                     func   3.0 ns          4.25 ns
+   ``rsp_valid``, ``rsp_data``, ``rsp_last``        func   3.0 ns          4.25 ns
+   ``pos_valid``, ``pos_data``, ``pos_last``        func   4.0 ns          3.25 ns
+   ``scan_en``, ``test_mode``, ``scan_in``,         func   3.0 ns          4.25 ns
+   ``scan_out``
+   every synchronous port                           shift  10.0 ns         29.75 ns
+   ===============================================  =====  ==============  ===============
+
+The block meets its inside share with the slacks below (hand-off
+check, func mode, setup at the slow and hold at the fast corner).
+
+.. table:: Slack inside the block at the port budgets
+
+   ====================================  ==========  =========
+   Ports                                 Setup (ns)  Hold (ns)
+   ====================================  ==========  =========
+   ``cfg_valid``, ``cfg_data``,          +1.342      +0.074
+   ``cfg_last``
+   ``rsp_ready``                         +1.188      +0.208
+   ``pos_ready``                         +0.819      +0.198
+   ``scan_in``                           +2.605      +0.179
+   ``cfg_ready``                         +2.623      +0.302
+   ``rsp_`` outputs                      +1.965      +0.236
+   ``pos_`` outputs                      +1.795      +0.185
+   ``scan_out``                          +0.848      +0.670
+   ====================================  ==========  =========
+
+``strobe`` and ``rst_n`` are asynchronous and have no budget. The chip
+must not time ``strobe`` against ``clk``, although the Liberty carries
+a setup arc for it. Inside the block the wire from ``strobe`` to the
+synchronizer is bounded to 1.0 ns in both modes, and ``rst_n`` to
+7.5 ns in mode ``func`` and 20 ns in mode ``shift``. ``beat_p`` and
+``beat_n`` carry no timing.
+
+9 Scan
+======
+
+Scan replaces every flip-flop of the block. The block has four chains,
+and chain k runs from ``scan_in[k]`` through the top's own segment,
+then through chain k of ``u_axis0`` to ``u_axis3`` in turn, to
+``scan_out[k]``. The lengths below were counted by the scan shift
+check on route-axis-4 and route-top-10, and release-1 shifted every
+chain again.
+
+.. table:: Scan chains
+
+   =====  ===========  ====================  ======
+   Chain  Top segment  Each partition        Total
+   =====  ===========  ====================  ======
+   0      559          662                   3,207
+   1      559          663                   3,211
+   2      559          662                   3,207
+   3      560          663                   3,212
+   =====  ===========  ====================  ======
+
+A lockup latch (``sg13g2_dllrq_1``, open while ``clk`` is low) follows
+``u_axis0``, ``u_axis1`` and ``u_axis2`` on every chain, twelve in all,
+so that a partition whose clock arrives later keeps half a cycle of
+hold. The last flip-flop of ``u_axis3`` drives ``scan_out[k]`` directly.
+A chip that joins one block's ``scan_out`` to another block's
+``scan_in`` must add its own lockup latch there for the same reason.
+
+Shifting requires the conditions below.
+
+.. table:: Shift conditions
+
+   =============  =====  ============================================================
+   Signal         Value  Reason
+   =============  =====  ============================================================
+   ``scan_en``    1      selects the scan input of every flip-flop and enables every
+                         clock gate
+   ``test_mode``  1      takes every flip-flop's reset straight from ``rst_n``, so no
+                         scanned register can reset a chain
+   ``rst_n``      1      held for every shift and capture, because in test mode it
+                         clears every flip-flop directly
+   ``clk``        40 ns  the shift period of mode ``shift``
+   =============  =====  ============================================================
+
+``scan_en`` and ``test_mode`` enter the partitions unregistered, so the
+whole block shifts in the same cycle.
+
+10 Fill and density
+===================
+
+The GDS holds fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) in
+the free sites of the rows, 5,111 and 931,992 at the top and 6,814 and
+113,244 in each partition (hand-off check). It holds no decap cells and
+no metal fill, and density was not checked at either level (release-1).
+The converter stub holds its pins alone and fails the PDK's density
+rules on its own (Beat converter data sheet, section 7).
+
+The chip's metal fill must therefore cover the block's outline on every
+layer and meet the PDK's density rules there, except over the
+converter. The delivered converter must meet them with its own metal
+and fill. No document of the block allows or forbids fill in the
+converter's keep-out ring, which must be settled with the analog team.
+
+11 Estimates
+============
+
+The analog team supplies the converter's data sheet only. Its outline
+of 720 x 360 um, its pin positions, its pin loads and its antenna
+figures are assumptions of the project's own views, and its timing
+views follow the data sheet's 2.4 ns and 0.7 ns output figures. The
+GDS stub holds no devices, so LVS compared the converter at its pins
+only. The figures below rest on these views and are estimates.
+
+.. table:: Figures that rest on the converter's views
+
+   ===============================================  ====================  =============
+   Figure                                           Value                 Run
+   ===============================================  ====================  =============
+   block outline and floorplan                      3,738.24 x            route-top-10
+                                                    2,339.82 um
+   converter capture setup and hold, flat           +3.96 ns, +0.60 ns    release-1
+   converter clock pin against capture registers    0.30 ns early slow,   route-top-10
+                                                    0.14 ns early fast
+   power, workload                                  181.5 mW, of which    signoff-top-4
+                                                    54.0 mW converter
+   VDDA drop at 45 mA                               0.043%                signoff-top-4
+   VSS drop of the top, at the converter            0.724%                signoff-top-4
+   ===============================================  ====================  =============
+
+The delivered macro must be checked against every figure of the Beat
+converter data sheet, and these figures measured again with its views.
+
+12 Not measured or open
+=======================
+
+The items below were not measured or are left open:
+
+* The current of the digital rails is derived from the workload power
+  and was not measured at the pins.
+* The insertion delay of the partitions' port registers at the fast
+  corner is not recorded.
+* The hand-off SPEF is the router's extraction and the netlist leaves
+  out the antenna diodes (section 2.1). No hand-off view carries
+  sign-off's extraction.
+* The abstract obstructs TopMetal2 over the 9.60 um between each strap
+  end and the block's edge, so the chip's tool must be allowed to join
+  the straps across that margin. This was not tried.
+* Density of the block and of the converter was not checked, and fill
+  in the converter's ring is not settled.
+* No chip with three blocks was built or timed. The read-back links
+  three instances of the views but checks no chip-level path.
