@@ -22,3 +22,19 @@ define placed_parasitics
 	PLACED_ODB=$(1) PLACED_SPEF=$(2) PLATFORM_DIR=$(STDCELL_DIR) \
 	$(CHECK_TIMER) scripts/placed_parasitics.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
+
+# Overflow that global routing leaves for detailed routing, read from
+# the router's own messages in each level's logs
+ROUTE_OVERFLOW ?= $(PYTHON) tools/route_overflow.py
+route_logs      = --grt-log $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/5_1_grt.log \
+                  --eco-log $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/eco/6_0_eco.log
+
+# $(call route_overflow_bad,LEVEL,OUT): the level's stage log with an
+# overflow message planted after its last incremental route
+define route_overflow_bad
+	mkdir -p $(dir $(2))
+	awk 'NR == FNR { if ($$0 ~ /^global_route -end_incremental/) last = FNR; next } \
+	  { print } FNR == last { print "[INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks." }' \
+	  $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/5_1_grt.log $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/5_1_grt.log > $(2)
+	grep -q 'GRT-9010' $(2)
+endef
