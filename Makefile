@@ -297,12 +297,16 @@ include tools/bench.mk
 
 SIGNOFF_CORES ?= 8
 
+# SIGNOFF_FLAGS passes options to both runs: --release for the release
+# bars, --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 # The partition runs first, because the top's levels check reads its
 # passing run.
 signoff: views check-floorplan pictures
 	status=0; \
-	signoff run signoff/axis.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/phase_meter.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/axis.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/phase_meter.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(CHECK_TARGETS) bench-four-state || status=1; \
 	exit $$status
 

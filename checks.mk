@@ -12,14 +12,14 @@ CHECK_STAGE ?= routed
 SIGNOFF_DIR ?= $(BUILD)/signoff
 PARTITIONS   = u_axis0 u_axis1 u_axis2 u_axis3
 
-CHECK_TARGETS += check-flat-timing check-clocks check-scan check-xcheck check-ir
+CHECK_TARGETS += check-flat-timing check-clocks check-scan check-xcheck check-ir check-route-overflow
 
 .PHONY: checks check-bad check-flat-timing check-clocks check-scan check-scan-axis \
         check-scan-phase_meter check-xcheck check-ir check-ir-analog check-ir-digital \
         check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad \
-        check-views-bad
+        check-views-bad check-route-overflow check-route-overflow-bad
 
-checks: check-flat-timing check-clocks check-scan check-xcheck check-ir
+checks: check-flat-timing check-clocks check-scan check-xcheck check-ir check-route-overflow
 
 # ------------------------------------------------------------------
 # Views of both levels
@@ -230,8 +230,24 @@ check-views-bad:
 	grep -q '^VIEWS FAIL .* sources /opt/signoff/sdc.tcl, which the views do not hold' $(VIEWS_BAD)/sdc.log
 
 # ------------------------------------------------------------------
+# Global-route overflow
+# ------------------------------------------------------------------
+# The last global route of each level's route stage and of its ECO
+# must leave no edge over capacity.
+check-route-overflow:
+	status=0; $(foreach l,$(LEVELS),$(ROUTE_OVERFLOW) --level $(l) $(call route_logs,$(l)) || status=1;) \
+	exit $$status
+
+check-route-overflow-bad:
+	$(call route_overflow_bad,phase_meter,$(CHECK_DIR)/bad/route_overflow/5_1_grt.log)
+	$(call check_miss,route_overflow,$(ROUTE_OVERFLOW) --level phase_meter \
+	  --grt-log $(CHECK_DIR)/bad/route_overflow/5_1_grt.log \
+	  --eco-log $(BUILD)/phase_meter/logs/ihp-sg13g2/phase_meter/eco/6_0_eco.log)
+	grep -q '^MISS phase_meter global route stage: .* 4 tracks over on 3 edges' $(CHECK_DIR)/bad/route_overflow.log
+
+# ------------------------------------------------------------------
 # Every check on a bad input
 # ------------------------------------------------------------------
-check-bad: check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad \
+check-bad: check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad check-route-overflow-bad \
            check-views-bad
 

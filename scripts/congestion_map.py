@@ -3,7 +3,11 @@
 # congestion_map.py           Picture of global-route overflow edges
 # ------------------------------------------------------------------
 """Draw the die, its macros and every overflowed gcell edge of a
-global-route congestion report, and print the overflow by area."""
+global-route congestion report, and print the overflow by area.
+
+A report is only current where the route's log announced overflow
+(GRT-9010). After a route without overflow the tool leaves the old
+markers in the file, so no report is given then."""
 
 import argparse
 import collections
@@ -63,13 +67,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report", help="omitted where the route ended with no overflow")
     parser.add_argument("--png", required=True)
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
     die, macros = read_def(args.def_path, read_sizes(args.lef))
-    edges = read_report(args.report)
+    edges = read_report(args.report) if args.report else []
 
     # Overflow by 200 x 100 um area
     tracks = sum(edge[3] for edge in edges)
