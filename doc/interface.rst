@@ -228,6 +228,9 @@ wraps at 256. The buffer is not cleared by any reset.
 The sticky bits are cleared only by the soft reset or the hardware
 reset. The axis is *lost* while any of them is set. A lost axis holds
 its filter and saturates its extrapolation interval until a soft reset.
+Its words then carry the last state written before the loss,
+extrapolated over 65,535 instant units, with age 255. The update whose
+innovation sets lost_fringe is not applied.
 
 4.5 Top registers
 -----------------
@@ -310,6 +313,8 @@ below.
    capture bank read against a write               the read goes first; the write waits in its holding register;
                                                    word order on ``pos_`` is unchanged
    configuration access to an axis in soft reset   done as normal; registers, gains and timestamps stay accessible
+   channel setting written while the axis runs     taken from the next sample on; the filtered samples whose taps
+                                                   span the change mix old and new values; the run goes on
    register write to CONTROL during a burst        takes effect at that word; later words of the burst follow it
    strobe during the hardware reset                ignored; the sequence restarts at 0
    strobe while an axis is in soft reset           its word is given, with valid 0 and settling 1

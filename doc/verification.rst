@@ -68,12 +68,13 @@ they are made.
 2 Runs
 ======
 
-There are twelve runs. Each starts with ``rst_n`` low for 10 cycles,
-loads the gain entries that its beats need, writes SETTLE_COUNT and sets
-CONTROL.run. Strobes run at 20 MHz from the release of the reset
-(5 MHz in ``config``), so every run also sees words of axes held in
-soft reset. The runs are listed below with the findings of the design
-review (R1 to R9, S1 to S4) that they cover.
+There are twelve runs, the most that the sign-off command takes. Each
+starts with ``rst_n`` low for 10 cycles, loads the gain entries that its
+beats need, writes SETTLE_COUNT and sets CONTROL.run. Strobes run at
+20 MHz from the release of the reset (5 MHz in ``config``), so every run
+also sees words of axes held in soft reset. The runs are listed below
+with the findings of the design review (R1 to R9, S1 to S4) that they
+cover.
 
 .. table:: Runs
 
@@ -81,23 +82,30 @@ review (R1 to R9, S1 to S4) that they cover.
    Run                 Cycles  Content                                                                Covers
    ==================  ======  =====================================================================  ========
    ``workload``        5,224   beats at 32.6 (+12.6 MHz Doppler), 7.4 (-12.6), 26.3 and 14.0 MHz,     R7
-                               ``pos_ready`` high, default SETTLE_COUNT of 64; prints the latency
-                               and strobe-rate figures; the activity for power
-   ``hard_reset``      5,600   ``rst_n`` low for 7 cycles in mid-traffic with a 40-word read          S4
+                               ``pos_ready`` high, default SETTLE_COUNT of 64; two bursts of 48
+                               TIMESTAMP reads that overtake the writes of axis 3, one read in the
+                               cycle of its entry's write; prints the latency and strobe-rate
+                               figures; the activity for power
+   ``hard_reset``      6,000   ``rst_n`` low for 7 cycles in mid-traffic with a 40-word read          S4
                                response and words in flight; a read presented in the first cycle
                                after the reset; reset values; timestamps kept through the reset;
                                a K2 write that takes the cleared K1 holding register; axes held
-                               until CONTROL.run is written again
-   ``soft_reset``      5,000   axis 2 held for 400 cycles, its timestamps read and its registers      R3
-                               written meanwhile; axis 1 stopped and restarted back to back, then
-                               read in the first cycle after
-   ``config``          10,874  every request kind, reset values, every writable register and 16       none
+                               until CONTROL.run is written again; a third reset with the reference
+                               silent across it, after which axis 2 starts at once and crosses
+                               before the first reference crossing
+   ``soft_reset``      5,400   axis 2 held for 400 cycles, its timestamps read meanwhile, then        R3
+                               restarted with OFFSET trimming a DC level of 300, HYSTERESIS 96 and
+                               taps that pass DC; axis 1 stopped and restarted back to back, then
+                               read in the first cycle after; five settings of axis 3 changed one
+                               at a time while it runs, each followed by its timestamps
+   ``config``          12,598  every request kind, reset values, every writable register and 16       none
                                gain entries of each axis written with distinct values and read
                                back, the top's channel registers, K1 held across another write
                                and for a K2 of another entry, malformed packets of every status,
                                a 256-word write, a CONTROL write inside a burst, slow requests,
                                responses held by ``rsp_ready``, timebase and strobe counters,
-                               timestamps
+                               timestamps; gain bursts, single K2 writes and read-backs on axes 1
+                               and 2 while their filters read the table
    ``backpressure``    5,600   ``pos_ready`` low for 1,100 cycles, then 92%; capture FIFO overflow,   R7, S3
                                DROPPED_GROUPS and its clear, ``rsp_ready`` at 25% during a read
    ``fit_sweep``       11,660  the four beats swept over 7.4 to 32.6 MHz in four bands; timestamps    R1
@@ -106,7 +114,9 @@ review (R1 to R9, S1 to S4) that they cover.
    ``doppler``         4,400   +12.6 and -12.6 MHz Doppler on two axes each, words against the        R2
                                model's phase at each strobe; timestamps
    ``beat_lost``       5,000   axis 0 beat silent for 120 cycles and axis 2 for 400, each lost        R5
-                               until a soft reset, then recovery
+                               until a soft reset, then recovery; crossing gaps of 24 cycles on
+                               axis 3, which is kept, and of 25 on axis 0, which is lost, both
+                               axes unsettled
    ``early_crossing``  6,000   axis 3 at 32.6 MHz with single crossings moved 0.9 sample late, so     R6
                                the next follows 3 cycles after; axes 2 and 1 at 40 MHz for 100
                                cycles each while settling, which holds and drops crossings
@@ -121,6 +131,14 @@ Finding S4 (words valid with unwritten gains) is judged in every run,
 because every word before CONTROL.run is set must be flagged settling
 and not valid, with the beats present from the first cycle.
 
+A reference beat that is swept continuously makes the reference rate
+lag by its eight-period span and its divider. ``common_beat`` therefore
+steps the frequency and judges positions against the true phase only
+from 300 cycles after each step. The exact comparison covers every word.
+
+The four-state runs of section 5.2 use the RTL only. The netlists run in
+two states, in the gate-level check of sign-off.
+
 3 Stimulus and expected results
 ===============================
 
@@ -134,9 +152,12 @@ frequency ramps, holds and raised-cosine phase bumps, so the model knows
 it exactly at any instant. Silences are made by ramping the amplitude to
 zero in one sample. Their edges are placed with the channel model so
 that exactly the crossings meant are lost, because the filter's taps
-reach three samples either side.
+reach three samples either side. For the gaps of ``beat_lost`` the
+placement is also searched until the arrivals on either side lie 24 or
+25 edges apart in the exact model.
 
-The sample taken at bench edge n is round(A sin(2 pi phase(n))). A strobe
+The sample taken at bench edge n is round(A sin(2 pi phase(n)) + D),
+where the DC level D is 0 except on axis 2 of ``soft_reset``. A strobe
 is driven high between edges, so the edge E that first samples it is
 known, and its instant is E - 0.5 sample.
 
@@ -145,8 +166,12 @@ known, and its instant is E - 0.5 sample.
 
 For the comparison with the true phase, the model reports every crossing
 of each beat through the sample-level beat channel model
-(``beat_channel.conditioned`` and ``beat_channel.crossings``) and
-matches each report to the true fringe it belongs to. It then runs the
+(``beat_channel.conditioned`` and ``beat_channel.crossings``), with the
+last channel settings that the run writes to each axis, and matches each
+report to the true fringe it belongs to. Positions are not judged for
+80 cycles after a setting changes while its axis runs, nor in the first
+run of axis 2 of ``soft_reset``, whose reset taps differ widely from the
+last ones. It then runs the
 accumulator and the position-velocity filter of the specification in
 floating point, with the reference rate taken over eight reference
 periods, and the gains of the committed gain table.
@@ -165,10 +190,13 @@ generator runs the bit-accurate cycle models of the beat channel
 (``top.ReferenceAccumulator``) over the whole stimulus, once for every
 hardware reset. It writes every crossing that each axis channel would
 report if it were never cleared, with the edge at which the crossing
-arrives from the channel, its instant and its phase z. The bench then runs the
-update schedule, the filter and the sampler of the specification
-(sections 7.2.3 to 7.2.8) for each run of an axis, with the gains,
-SETTLE_COUNT and settings that its own requests wrote.
+arrives from the channel, its instant, its phase z and the latest
+release of a soft reset after which the channel still reports it. The
+channel takes the settings that the run writes one word at a time, from
+the edge that loads each of them. The bench then runs the update
+schedule, the filter and the sampler of the specification (sections
+7.2.3 to 7.2.8) for each run of an axis, with the gains, SETTLE_COUNT and
+settings that its own requests wrote.
 
 The edges are taken from the specification's stated offsets. Counted
 from R0, the first edge that samples ``rst_n`` high, the offsets are
@@ -191,15 +219,38 @@ as below.
    state written                                    4 edges after the start
    sampler stage 1 of a strobe first sampled at E   E + 4, which sees a state written at E + 4
    strobe instant                                   256 (E - R0 - 1) - 128
+   register loaded by a one-word axis write         4 edges before the bench first sees the
+                                                    response header
+   setting or ``clear`` taken by the channel        from the edge after the load
+   first valid filtered sample after a release      7 samples after the release edge
+   crossing written to the timestamp buffer         3 edges after it arrives
+   TIMESTAMP read at the buffer                     7 edges before the bench first sees the
+                                                    word
    ===============================================  ==========================================
 
-The edge at which a soft reset is released is not part of the interface,
-so the first crossing of each run is found by trial. Every crossing
-that arrives up to 150 cycles after the CONTROL write is tried, and the
-one whose words match longest is kept. All later words must then match.
-A run whose channel settings were moved away from their reset values
-while it ran is not compared. The model stops at an update that reads a
-gain entry that the run never wrote.
+The register of a one-word write loads at the edge that raises the
+partition's ``reg_response_valid``. The top registers that response,
+the decoder passes through STATUS and registers ``rsp_valid``, so the
+bench first sees the header 4 edges after the load. A one-word CONTROL
+write of 1 therefore gives the exact edge U that releases the soft
+reset. Counting each sample by the edge at which the trim register
+loads it, a crossing with firing sample n whose detector was armed by
+sample a is reported after that release if U <= min(n - 2, a) - 7,
+because the whole span and the arming sample must be valid (section
+7.1 of the specification). The first crossing of the run is the first
+one that arrives after U and meets this bound. A CONTROL write inside a
+burst gives no such edge, and its run's first crossing is found by
+trial: every crossing that arrives up to 150 cycles after the write is
+tried, and the one whose words match longest is kept.
+
+The generator pins each one-word setting write to a cycle at which the
+decoder is idle and takes its load 5 edges later. The bench checks every
+such load against the write's response and fails any that differs. A
+run whose channel settings were moved by writes that the model does not
+follow, such as a burst or a write of the reference channel's settings,
+is not compared. The model takes SETTLE_COUNT at the start of each run,
+so no run writes it while its axis runs. The model stops at an update
+that reads a gain entry that the run never wrote.
 
 3.4 Case files
 --------------
@@ -221,13 +272,15 @@ count first. Their formats are given below.
                             fringe-offset range, model error and age range
    ``.crossings``   64 bit  per reported crossing: axis, fit bound, newest sample, true instant
    ``.channel``     64 bit  records by kind in bits 63:60: 3 hardware reset {R0, end},
-                            2 reference loss at the pins {first, last edge}, 1 axis crossing
-                            {axis, reset, arrival edge, instant} followed by its z
+                            2 reference loss at the pins {first, last edge}, 4 setting write
+                            {axis, index, value, load edge}, 1 axis crossing {axis, reset,
+                            arrival edge, instant} followed by {latest release, z}
    ===============  ======  ===================================================================
 
 Actions are pinned to a cycle where the expected words depend on when
-they happen (CONTROL writes, reads in the first cycle after a reset).
-The bench fails a pinned action that starts more than 40 cycles late.
+they happen (CONTROL writes, setting writes, reads in the first cycle
+after a reset). The bench fails a pinned action that starts more than
+40 cycles late.
 
 4 Checks
 ========
@@ -243,6 +296,14 @@ held. Every request gets exactly one response, whose header repeats the
 request with the status in bits 11:8. Every response word is compared
 under a mask, and a read of an unmapped address must return zero.
 ``pos_last`` must mark exactly every fourth word.
+
+The decoder holds one data word in its input register while it writes
+the one before, and takes the next only once the partition has answered
+that write. Where the bench drives an axis write without gaps, a data
+word must therefore be taken at least 5 cycles after the one before it
+whenever the word two before it was issued to the partition. This is
+the lower of the specification's figures of 5 to 6 cycles for each axis
+word (section 7.3.5).
 
 The K1 holding register is taken as cleared by the hardware reset,
 because the interface's reset rule clears every register of the block.
@@ -269,12 +330,30 @@ row must report position 0.
 4.3 Exact positions
 -------------------
 
-Every word of a running axis that is not flagged lost is compared with
-the exact model of section 3.3. Its position field, its age and its
-dropped flag must be equal. A word before the first update of its run
-must carry position 0 and age 255. Words flagged lost are not compared,
-because the edge at which a loss holds the filter is known only to a
-cycle.
+Every word of a running axis is compared with the exact model of
+section 3.3. Its position field, its age, its dropped flag and its
+valid, lost and settling flags must be equal. A word before the first
+update of its run must carry position 0 and age 255. The settled state
+follows the count of state writes up to the sampler's stage 1 against
+SETTLE_COUNT.
+
+The model makes the axis lost at the edges below, and a word is flagged
+lost when that edge is at or before its sampler stage 1. From then on no
+state is written, and the word carries the last state written,
+extrapolated over the saturated interval of 65,535 units, with age 255.
+
+.. table:: Loss edges of the exact model
+
+   ==================  ==================================================================
+   Cause               Edge at which the axis is lost
+   ==================  ==================================================================
+   crossing gap        26 edges after the last arrival, when the next crossing arrives
+                       25 edges or more after it (a gap of 24 is accepted)
+   reference loss      1 edge after ``ref_lost`` is first held at the pins while
+                       running, or after the release if it is held then
+   innovation          3 edges after the start of the update that exceeds half a fringe
+                       once settled; that update is not applied
+   ==================  ==================================================================
 
 4.4 Position tolerance
 ----------------------
@@ -312,8 +391,21 @@ was read. The generator checks that every instant of the exact model
 lies within the fit bound of its true crossing plus 0.03 sample, which
 is the bound that the specification states for the window built. It
 leaves out crossings within 8 samples of an amplitude change, a
-frequency breakpoint or a phase bump, where the beat is not a sine. The
-largest excess over the bound is 0.022 sample, in ``common_beat``.
+frequency breakpoint, a phase bump or the load of a channel setting,
+where the beat is not a sine or the taps are mixed. The largest excess
+over the bound is 0.022 sample, in ``common_beat``.
+
+A TIMESTAMP_RACE action reads TIMESTAMP_INDEX and then a burst of
+entries from two past it, so that the reads, one every 10 cycles,
+overtake the writes of a beat that crosses every 9.5 cycles. The edge at
+which each read met the buffer is taken from the edge at which the bench
+first sees its word. At the end of the run the word must equal the
+instant of the last crossing written to its entry at or before that
+edge, counting the accepted crossings of the run from entry 0. A read
+that meets the write of its entry in the same cycle must return the
+written instant, as the interface states, and every such action must
+make at least one of them. Words of entries that the run has not yet
+written are not judged.
 
 4.6 Counters
 ------------
@@ -458,26 +550,81 @@ the reason that no test of the bench sees them.
    ``timestamp_ram.sv:92``,         The bypass then also acts on a read of the entry last written
    read and write stuck at 1 in     while no write is made. The write data register still holds
    the same-entry bypass            exactly the word of that entry, so the read returns the same word.
-   ``period_accumulator.sv:50``,    The pin register holds the last reference crossing between
-   ``ref_valid`` stuck at 1 in the  crossings, so the load shows only for an axis crossing after a
-   reference instant (control)      soft reset and before the next reference crossing, which no run
-                                    makes while its words are compared.
+   ``period_accumulator.sv:50``,    The pin register changes only with ``ref_valid``, so the mutant
+   ``ref_valid`` stuck at 1 in the  differs only after a hardware reset and before the first reference
+   load of ``reference_instant``    crossing, while the top's ``ref_instant``, which has no reset, still
+   (control)                        holds the instant from before it. ``reference_rate`` is then 0,
+                                    cleared by the same reset, and the instant enters the phase only
+                                    multiplied by the rate.
    ===============================  ===================================================================
 
-The survivors of the partition's draw are listed below. They have not
-yet been analysed, and no test has been added for them.
+The third reset of ``hard_reset`` makes the case that the last of them
+needs, with axis 2 crossing before the first reference crossing. It
+passes on a copy with that mutant and fails on copies in which the same
+load of ``reference_count`` or of ``reference_rate`` is stuck, so the
+bench does judge the cleared reference fields that the case uses.
+
+The survivors of the partition's draw are listed below with the run
+that now kills each, or the reason that none can. Each kill was seen on
+a copy of the RTL with the mutant made by hand. ``crossing_detector``
+and ``crossing_divider`` are also used by the top's reference channel,
+which the partition's draw leaves as it is, so those copies mutate only
+the partition's instances.
 
 .. table:: Surviving mutants, signoff-axis-1
 
-   ==============================  ====================================================================
-   Mutant                          Change
-   ==============================  ====================================================================
-   ``crossing_divider.sv:71``      bit 14 of a stage's divisor register stuck at 0
-   ``axis_registers.sv:242``       ``gain_pending_write`` stuck at 0 where it sets ``gain_read_sent``
-   ``axis_registers.sv:238``       ``gain_pending_write`` stuck at 1 in its own register (control)
-   ``crossing_detector.sv:55``     bit 1 of ``window_count`` stuck at 1 when a clear or an invalid
-                                   sample restarts the count (control)
-   ==============================  ====================================================================
+   ================================  ====================================================================
+   Mutant                            Outcome
+   ================================  ====================================================================
+   ``crossing_divider.sv:71``,       Equivalent. The partition is built with FIT_WINDOW = 2, so every
+   bit 14 of a stage's divisor       divisor loaded at a start is the bracketing pair's
+   register stuck at 0               M = y[n] - y[n-1]. The detector fires only on y[n] >= 0 after
+                                     y[n-1] < 0, and both are 13-bit samples, so 1 <= M <= 8,191 and
+                                     bits 13 and 14 are 0. The stage registers carry that divisor with
+                                     the valid bits of its start, and the instant and
+                                     ``crossing_valid`` load only when those bits reach the last stage,
+                                     so a divisor that no start loaded reaches no output.
+   ``axis_registers.sv:242``,        Killed by every run. A K2 write then also sends a read response
+   ``gain_pending_write`` stuck at   two cycles after its write response, and the decoder takes it as
+   0 where it sets                   the answer to the next data word. The next words of a gain burst
+   ``gain_read_sent``                are taken 2 to 4 cycles apart, against the 5 that section 4.1
+                                     requires.
+   ``axis_registers.sv:238``,        Killed by ``config``. A gain read that meets a filter read waits a
+   ``gain_pending_write`` stuck at   cycle, in which its pending access turns into a write. The read
+   1 in its own register (control)   returns 0, and the entry is overwritten with the K1 holding
+                                     register. The gain traffic on the running axes 1 and 2 reads
+                                     back 0 for 3 words of a burst.
+   ``crossing_detector.sv:55``,      Killed by ``hard_reset``, ``soft_reset``, ``fit_sweep``,
+   bit 1 of ``window_count`` stuck   ``common_beat``, ``beat_lost`` and ``reference_lost``. The count
+   at 1 when a clear or an invalid   restarts at 2, so a crossing whose bracketing pair holds the first
+   sample restarts the count         valid filtered sample after a release is reported although its
+   (control)                         span is not valid. The first crossing of a run now follows from
+                                     the release edge (section 3.3), so the extra crossing moves the
+                                     run's first update, and the words differ.
+   ================================  ====================================================================
+
+The partition's mutant check, run alone on this bench with the same
+seed, caught all three that the table shows as killed, each in one of
+the runs named there. Its draw held one more survivor, which is
+equivalent for the reason below.
+
+.. table:: Further survivor of the partition's draw
+
+   ================================  ====================================================================
+   Mutant                            Reason
+   ================================  ====================================================================
+   ``period_accumulator.sv:215``,    The product P enters the phase as {m, 32'd0} + 0xFFFF - P, of which
+   bit 7 of ``reference_product``    bits 55:16 are kept. Where bit 7 of P is 0, its low 16 bits are at
+   stuck at 1                        most 0xFF7F, so those of the sum are at least 0x80. Setting the bit
+                                     lowers them by 128 without a borrow into bit 16, and the phase is
+                                     unchanged.
+   ================================  ====================================================================
+
+The new checks were seen to fail on bad inputs: a copy of the timestamp
+buffer whose bypass never acts fails ``workload`` on the reads that meet
+their writes, a copy of the conditioner that subtracts half of
+OFFSET fails ``soft_reset``, and setting writes that started late in a
+draft of ``soft_reset`` failed on their load edges.
 
 5.4 Coverage
 ------------
@@ -573,20 +720,8 @@ a known bad placement.
 6 Open items
 ============
 
-The items below are known and not yet covered.
-
-* Words flagged lost are not compared exactly, and neither are runs of
-  an axis whose channel settings were changed while it ran.
-* A reference beat that is swept continuously makes the reference rate
-  lag by its eight-period span and its divider. ``common_beat`` therefore
-  steps the frequency and judges positions against the true phase only
-  from 300 cycles after each step. The exact comparison covers every
-  word.
-* Offset trim and coefficient changes are written and read back, but
-  their effect on crossings is judged only through the reset values.
-* No run reads a timestamp entry in the cycle in which it is written,
-  so the same-entry bypass of the timestamp buffer is not exercised.
-* The four surviving mutants of the partition's draw have not been
-  analysed (section 5.3).
-* The four-state runs use the RTL only. The netlists run in two states,
-  in the gate-level check of sign-off.
+This section lists the cases that were tried and still fail against
+the model. There are none. Every run passes in the compiled simulator
+and in the four-state simulator, with the exact comparison of section
+4.3 on every word of a running axis, including words flagged lost and
+runs whose channel settings were moved while they ran.

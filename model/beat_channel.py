@@ -96,7 +96,7 @@ class Config:
         self.coefficients = tuple(coefficients)
 
 
-def run(edges, fit_window=4, input_delay=2, timebase_start=0, statistics=None):
+def run(edges, fit_window=4, input_delay=2, timebase_start=0, statistics=None, firings=None):
     """Outputs for a list of edges, bit for bit and cycle for cycle.
 
     Edge 0 is the first edge after the reset is released. Each edge is a
@@ -104,6 +104,8 @@ def run(edges, fit_window=4, input_delay=2, timebase_start=0, statistics=None):
     config. The result holds, for each edge, the crossing instant that the
     cycle after it shows, or None. The timebase holds timebase_start + c
     after edge c. statistics, a dict, counts the cases that crossings reach.
+    firings, a dict, gets for each reported crossing's output edge the
+    firing sample n and the last sample that armed the detector for it.
     """
     statistics = {} if statistics is None else statistics
     for key in ("trim_saturated", "filter_saturated", "fell_back", "before_pair", "past_pair", "dropped"):
@@ -146,8 +148,10 @@ def run(edges, fit_window=4, input_delay=2, timebase_start=0, statistics=None):
     # detector: filtered sample s is seen in the cycle before edge s + 3
     outputs = [None] * count
     armed = False
+    armed_by = None
     window_count = 0
     detected = False
+    detected_arming = None
     for s in range(count):
         edge = s + FILTER_STAGES + 1
         if edge >= count:
@@ -173,12 +177,16 @@ def run(edges, fit_window=4, input_delay=2, timebase_start=0, statistics=None):
                 statistics["past_pair"] += fine == 256
                 whole = timebase(n - 1) - input_delay - GROUP_DELAY
                 outputs[output_edge] = ((whole << 8) + fine) & 0xFFFFFFFF
+                if firings is not None:
+                    firings[output_edge] = (n, detected_arming)
             else:
                 statistics["dropped"] += 1
+        detected_arming = armed_by if fire else None
         if clear[edge] or not valid or fire:
             armed = False
         elif filtered[s] < -hysteresis:
             armed = True
+            armed_by = s
         if clear[edge] or not valid:
             window_count = 0
         else:

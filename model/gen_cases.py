@@ -12,8 +12,10 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from phase_meter import (FIT_WINDOW, UPDATE_READY_MAX, UPDATE_READY_MIN, QUANTIZATION_MARGIN,
-                         TOLERANCE_FLOOR, channel_crossings, exact_block, gain_index, gain_table,
+from beat_channel import Config
+from phase_meter import (FIT_WINDOW, PARTITION_FIRST_EDGE, PARTITION_INPUT_DELAY, PARTITION_TIMEBASE_START,
+                         UPDATE_READY_MAX, UPDATE_READY_MIN, QUANTIZATION_MARGIN, TOLERANCE_FLOOR,
+                         channel_crossings, channel_reports, exact_block, gain_index, gain_table,
                          reference_track, schedule_drops, track_axis, newest_sample)
 from stimulus import INSTANT_UNITS, SAMPLE_RATE_MHZ, Beat, worst_fit_error
 
@@ -23,10 +25,10 @@ OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
 # Encodings shared with the bench
 # ------------------------------------------------------------------
 
-SEND, TIMESTAMPS, FIGURES, END, DROPPED_FLAG, GROUP_DROPS, COUNTERS, DROPPED_RANGE = range(1, 9)
+SEND, TIMESTAMPS, FIGURES, END, DROPPED_FLAG, GROUP_DROPS, COUNTERS, DROPPED_RANGE, TIMESTAMP_RACE = range(1, 10)
 WAIT_RESPONSE, IDLE_GAPS, PINNED = 1, 2, 4
 FROM_ENTRY_ZERO, DROPS_ALLOWED = 0x10, 0x20
-CROSSING_RECORD, LOST_RECORD, EPOCH_RECORD = 1, 2, 3
+CROSSING_RECORD, LOST_RECORD, EPOCH_RECORD, SETTING_RECORD = 1, 2, 3, 4
 
 CHECK_POSITION = 0x01
 EXPECT_INVALID = 0x02
@@ -50,6 +52,11 @@ RESET_COEFFICIENTS = [0xE7C, 0xEF6, 0x138, 0x2AC]
 CHANNEL_RESET = [0, 64] + RESET_COEFFICIENTS
 AXIS_RESET = [0, 0] + CHANNEL_RESET + [64, 0, 0]
 SWEEP_ENTRIES = range(240, 256)
+TRAFFIC_ENTRIES = range(200, 216)
+TRIMMED_DC = 300
+PASS_DC_COEFFICIENTS = [0x000, 0xF80, 0x100, 0x400]
+RUNNING_SETTINGS = [(COEFFICIENT + 1, 0xF38), (OFFSET, 0x028), (HYSTERESIS, 160), (COEFFICIENT + 3, 0x228),
+                    (OFFSET, 0xFD8)]
 RESET_CYCLES = 10
 AXIS_WORD_CYCLES = 10
 TOP_WORD_CYCLES = 3
@@ -57,6 +64,11 @@ PACKET_CYCLES = 12
 STROBE_HIGH = 3
 EFFECT = 60
 TIMESTAMP_MARGIN = 0.03
+
+# A one-word write pinned at cycle C, with the decoder idle, loads its
+# partition register at edge C + WRITE_LOAD.  The bench checks this edge
+# against the response of every such write.
+WRITE_LOAD = 5
 
 
 def header(opcode, target, address, count, reserved=0):
@@ -90,6 +102,9 @@ class Run:
         self.offset_free = [False] * 4
         self.unchecked = [False] * 4
         self.gain_extra = [None] * 4
+        self.changes = [[] for _ in range(4)]
+        self.setting_writes = []
+        self.settings = [Config() for _ in range(4)]
         self.clock = RESET_CYCLES + 6
 
     # configuration traffic; the clock field estimates where the bench will be
@@ -124,13 +139,34 @@ class Run:
         self.controls[axis].append((start, run))
         return start
 
+    def setting(self, axis, address, value, cycle=None):
+        """A one-word write of a channel setting, pinned so that the model
+        knows the edge at which the channel takes it."""
+        cycle = self.clock if cycle is None else cycle
+        start = self.write(axis, address, [value], cycle=cycle)
+        old = self.settings[axis]
+        coefficients = list(old.coefficients)
+        offset, hysteresis = old.offset, old.hysteresis
+        if address == OFFSET:
+            offset = value & 0xFFF
+        elif address == HYSTERESIS:
+            hysteresis = value & 0x7FF
+        else:
+            coefficients[address - COEFFICIENT] = value & 0xFFF
+        field = (value & 0x7FF) if address == HYSTERESIS else (value & 0xFFF)
+        self.setting_writes.append((axis, address - OFFSET, field, start + WRITE_LOAD))
+        self.settings[axis] = Config(offset, hysteresis, coefficients)
+        self.changes[axis].append((start + WRITE_LOAD, self.settings[axis]))
+        return start
+
     def special(self, kind, flags=0, length=0, payload=(), cycle=None):
         start = self.clock if cycle is None else cycle
         self.actions.append(("special", start, kind, flags, length, list(payload)))
         busy = {TIMESTAMPS: AXIS_WORD_CYCLES * (length + 2) + 3 * PACKET_CYCLES,
                 COUNTERS: TOP_WORD_CYCLES * 4 + PACKET_CYCLES,
                 GROUP_DROPS: 2 * PACKET_CYCLES + 8,
-                DROPPED_RANGE: AXIS_WORD_CYCLES * 2 + PACKET_CYCLES}
+                DROPPED_RANGE: AXIS_WORD_CYCLES * 2 + PACKET_CYCLES,
+                TIMESTAMP_RACE: AXIS_WORD_CYCLES * ((payload[0] & 0xFFFF) + 2) + 3 * PACKET_CYCLES if payload else 4}
         self.clock = max(self.clock, start) + busy.get(kind, 4)
         return start
 
@@ -358,16 +394,17 @@ def fit_excess(run, epochs, axes):
     """Largest distance of an exact instant from its true crossing beyond the fit bound.
 
     Crossings within 8 samples of an amplitude change, a frequency
-    breakpoint or a phase bump are left out, because the beat is not a
-    sine there.
+    breakpoint, a phase bump or a channel setting's load are left out,
+    because the beat is not a sine there or the taps are mixed.
     """
     worst = 0.0
     for axis in range(4):
         beat = run.beats[axis + 1]
         changes = [time for time, _ in beat.amplitude_points[1:]]
         changes += [center for center, _, _ in beat.bumps] + list(beat.times[1:])
+        changes += [edge for edge, _ in run.changes[axis]]
         truth = np.array([time for _, time in beat.crossings(run.cycles)])
-        for epoch, _, instant, _ in axes[axis]:
+        for epoch, _, instant, _, _ in axes[axis]:
             time = instant / INSTANT_UNITS + epochs[epoch][0] + 1
             if any(abs(time - change) < 8 for change in changes) or len(truth) == 0:
                 continue
@@ -377,9 +414,13 @@ def fit_excess(run, epochs, axes):
     return worst
 
 
-def channel_words(run):
+def exact_crossings(run):
     samples = [beat.samples(run.cycles) for beat in run.beats]
-    epochs, lost, axes = exact_block(samples, run.resets, run.cycles)
+    return exact_block(samples, run.resets, run.cycles, run.changes)
+
+
+def channel_words(run):
+    epochs, lost, axes = exact_crossings(run)
     excess = fit_excess(run, epochs, axes)
     if excess > TIMESTAMP_MARGIN:
         raise RuntimeError(f"{run.name}: an exact instant lies {excess:.3f} sample beyond the fit bound")
@@ -388,10 +429,13 @@ def channel_words(run):
         words.append((EPOCH_RECORD << 60) | (number << 52) | (origin << 24) | end)
     for number, first, last in lost:
         words.append((LOST_RECORD << 60) | (number << 52) | (first << 24) | last)
+
+    for axis, index, value, edge in run.setting_writes:
+        words.append((SETTING_RECORD << 60) | (axis << 56) | (index << 52) | (value << 40) | edge)
     for axis in range(4):
-        for number, arrival, instant, phase in axes[axis]:
+        for number, arrival, instant, phase, release in axes[axis]:
             words.append((CROSSING_RECORD << 60) | (axis << 58) | (number << 56) | (arrival << 32) | instant)
-            words.append(phase)
+            words.append(((release & 0xFFFFFF) << 40) | phase)
     return words
 
 
@@ -413,8 +457,7 @@ def loaded_entries(run, axis):
 
 def unloaded_entries(run):
     """Gain entries that running axes read but no write of the run has loaded."""
-    samples = [beat.samples(run.cycles) for beat in run.beats]
-    _, _, axes = exact_block(samples, run.resets, run.cycles)
+    _, _, axes = exact_crossings(run)
     missing = {}
     for axis in range(4):
         starts = [cycle for cycle, value in run.controls[axis] if value == 1]
@@ -423,7 +466,7 @@ def unloaded_entries(run):
         loaded = loaded_entries(run, axis)
         used = set()
         previous = None
-        for epoch, arrival, instant, _ in axes[axis]:
+        for epoch, arrival, instant, _, _ in axes[axis]:
             lost = any(low <= arrival <= until for low, _, until in run.lost[axis])
             if previous is not None and arrival > starts[0] + 30 and previous[0] == epoch and not lost:
                 interval = (instant - previous[1]) & 0xFFFFFFFF
@@ -436,9 +479,8 @@ def unloaded_entries(run):
 
 
 def exact_arrivals(run, axis, start):
-    samples = [beat.samples(run.cycles) for beat in run.beats]
-    _, _, axes = exact_block(samples, run.resets, run.cycles)
-    return [arrival for _, arrival, _, _ in axes[axis] if arrival >= start]
+    _, _, axes = exact_crossings(run)
+    return [arrival for _, arrival, _, _, _ in axes[axis] if arrival >= start]
 
 
 def crossing_words(run, all_crossings, present, measured):
@@ -504,10 +546,12 @@ def start_axes(run, axes=(0, 1, 2, 3), cycle=None):
 
 
 def measure(run):
+    """Crossings for the tolerance model, with each axis's last settings."""
     all_crossings, present, measured = [], [], []
-    for beat in run.beats:
+    for channel, beat in enumerate(run.beats):
         crossings = beat.crossings(run.cycles)
-        reported, marks = channel_crossings(beat, beat.samples(run.cycles), crossings)
+        config = run.settings[channel - 1] if channel > 0 else None
+        reported, marks = channel_crossings(beat, beat.samples(run.cycles), crossings, config=config)
         all_crossings.append(crossings)
         present.append(marks)
         measured.append(reported)
@@ -549,6 +593,11 @@ def workload():
     run.strobe_train(RESET_CYCLES + 12, run.cycles - 120)
     set_up(run, quick_measure(run))
     start_axes(run)
+
+    # Axis 3 crosses every 9.5 cycles and the burst reads one entry every
+    # 10, so the reads, started two entries ahead of the writes, meet them.
+    for cycle in (3600, 4000):
+        run.special(TIMESTAMP_RACE, flags=3, length=1, payload=[(2 << 16) | 48], cycle=cycle)
     for axis in range(4):
         status_read(run, axis, 0x1F, 0x03, cycle=run.cycles - 400)
         run.read(axis, DROPPED, [0])
@@ -559,7 +608,7 @@ def workload():
 
 
 def hard_reset():
-    run = Run("hard_reset", 5600, 2)
+    run = Run("hard_reset", 6000, 2)
     fixed_beats(run, [24.0, 16.0, 30.0, 10.0])
     run.strobe_train(RESET_CYCLES + 12, run.cycles - 120)
     measured = quick_measure(run)
@@ -589,14 +638,30 @@ def hard_reset():
     set_up(run, measured, settle=16)
     start_axes(run)
     for axis in range(4):
-        status_read(run, axis, 0x1F, 0x03, cycle=run.cycles - 300)
+        status_read(run, axis, 0x1F, 0x03, cycle=5300)
+
+    # The reference is silent across a third reset, so axis 2 crosses before
+    # the first reference crossing and must use the cleared reference fields,
+    # not those that the top still holds from before the reset.
+    reset_start, reset_length = 5400, 7
+    first = reset_start + reset_length
+    run.beats[0].amplitude_at(reset_start - 8, 1000).amplitude_at(reset_start - 7, 0)
+    run.beats[0].amplitude_at(first + 12, 0).amplitude_at(first + 13, 1000)
+    run.hardware_reset(reset_start, reset_length)
+    run.wait(first)
+    run.control(2, 1, cycle=first)
+
+    # SETTLE_COUNT is back at 64, which the tolerance rows do not follow
+    run.position_skip[2].append((first, run.cycles + 1000))
+    status_read(run, 2, 0x1F, 0x01, cycle=first + 300)
     finish(run)
     return run
 
 
 def soft_reset():
-    run = Run("soft_reset", 5000, 3)
+    run = Run("soft_reset", 5400, 3)
     fixed_beats(run, [20.0 + 12.6, 20.0 - 12.6, 25.0, 17.0])
+    run.beats[3].dc = TRIMMED_DC
     run.strobe_train(RESET_CYCLES + 12, run.cycles - 120)
     measured = quick_measure(run)
     set_up(run, measured, settle=16)
@@ -611,14 +676,29 @@ def soft_reset():
     low, _ = gain_range(run, 2, measured)
     table = gain_table()
     run.read(2, GAIN + 2 * low, list(table[low]) + list(table[low + 1]))
-    run.write(2, OFFSET, [0])
+
+    # The reset taps reject the beat's DC. The new ones pass it, so the
+    # trim must remove it before axis 2 runs again.
+    run.position_skip[2].append((0, begin + 800))
+    for address, value in zip((OFFSET, HYSTERESIS, COEFFICIENT, COEFFICIENT + 1, COEFFICIENT + 2, COEFFICIENT + 3),
+                              [TRIMMED_DC, 96] + PASS_DC_COEFFICIENTS):
+        run.setting(2, address, value, cycle=run.clock + 10)
     run.control(2, 1, cycle=begin + 800)
+    run.special(TIMESTAMPS, flags=2, length=16, cycle=begin + 1000)
 
     # axis 1 pulsed, then read in the first cycle after the pulse ends
     pulse = begin + 1300
     run.control(1, 0, cycle=pulse, flags=0)
     run.control(1, 1, cycle=pulse, flags=0)
     run.read(1, STATUS, [(0x1F, 0x01)], flags=WAIT_RESPONSE, cycle=pulse)
+
+    # axis 3's channel settings moved one at a time while it runs, each
+    # followed by its timestamps across the change
+    for k, (address, value) in enumerate(RUNNING_SETTINGS):
+        change = begin + 1600 + 450 * k
+        run.setting(3, address, value, cycle=change)
+        run.special(TIMESTAMPS, flags=3, length=16, cycle=change + 60)
+        run.position_skip[3].append((change, change + 80))
     for axis in range(4):
         status_read(run, axis, 0x1F, 0x03, cycle=run.cycles - 300)
     finish(run)
@@ -758,6 +838,16 @@ def configuration():
     for axis in range(3):
         run.special(TIMESTAMPS, flags=axis, length=32, cycle=begin + 1200 + 360 * axis)
         status_read(run, axis, 0x1F, 0x03)
+
+    # gain writes and reads that meet the running filters' own table reads
+    for axis in (1, 2):
+        words = [0x400000 + 0x10101 * k + 0x80000 * axis for k in range(32)]
+        run.write(axis, GAIN + 2 * TRAFFIC_ENTRIES[0], words)
+        run.read(axis, GAIN + 2 * TRAFFIC_ENTRIES[0], words)
+        # K2 alone stores with the K1 held from the burst
+        for k, entry in enumerate(TRAFFIC_ENTRIES[:8]):
+            run.write(axis, GAIN + 2 * entry + 1, [0x300000 + 0x1111 * k + axis])
+            run.read(axis, GAIN + 2 * entry, [words[-2], 0x300000 + 0x1111 * k + axis])
     finish(run)
     return run
 
@@ -852,6 +942,7 @@ def beat_lost():
     run = Run("beat_lost", 5000, 9)
     fixed_beats(run, [21.0, 15.0, 24.0, 28.0])
     run.strobe_train(RESET_CYCLES + 12, run.cycles - 120)
+    run.gain_extra[3] = (248, 255)
     set_up(run, quick_measure(run), settle=16)
 
     # The last crossing before axis 0 fades comes early and reads entry 29.
@@ -870,6 +961,27 @@ def beat_lost():
     run.lost[0].append((quiet_start, quiet_start + 80, quiet_clear))
     status_read(run, 0, 0x05, 0x05, cycle=quiet_stop + 60)
     run.control(0, 0, cycle=quiet_clear)
+
+    # Crossing gaps at the lost limit: 24 cycles on axis 3 is accepted, 25
+    # on axis 0 loses it until its next soft reset. Both axes run unsettled,
+    # because the missed crossings leave the fringe count short and a
+    # settled axis would be lost by its innovation first.
+    run.write(0, SETTLE_COUNT, [0xFFFF])
+    run.control(0, 1)
+    run.control(3, 0)
+    run.write(3, SETTLE_COUNT, [0xFFFF])
+    run.control(3, 1)
+    for axis in (0, 3):
+        run.position_skip[axis].append((quiet_clear, run.cycles))
+    accepted = place_gap(run, 3, quiet_clear + 700, 4, 24)
+    refused = place_gap(run, 0, quiet_clear + 700, 3, 25)
+    for axis, entries in unloaded_entries(run).items():
+        for entry in entries:
+            load_gains(run, axis, entry, entry)
+    run.lost[0].append((refused, refused + 80, refused + 400))
+    status_read(run, 3, 0x1C, 0x00, cycle=accepted + 100)
+    status_read(run, 0, 0x1C, 0x04, cycle=refused + 150)
+    run.control(0, 0, cycle=refused + 400)
     run.control(0, 1)
 
     # axis 2 silent for long
@@ -883,7 +995,7 @@ def beat_lost():
     run.control(2, 0, cycle=clear)
     run.control(2, 1)
     for axis in range(4):
-        status_read(run, axis, 0x1F, 0x03, cycle=run.cycles - 300)
+        status_read(run, axis, 0x1F, 0x01 if axis in (0, 3) else 0x03, cycle=run.cycles - 300)
     finish(run)
     return run
 
@@ -993,6 +1105,28 @@ def dropout():
         status_read(run, axis, 0x1F, 0x03)
     finish(run)
     return run
+
+
+def place_gap(run, axis, after, missed, gap):
+    """Silence an axis beat so that exactly `missed` crossings go and the
+    crossings on either side arrive `gap` edges apart.
+
+    Returns the instant at which the silence starts.
+    """
+    beat = run.beats[axis + 1]
+    kept = list(beat.amplitude_points)
+    period = 1.0 / float(beat.rate(after))
+    for step in range(40):
+        start = after + step * period
+        beat.amplitude_points = list(kept)
+        begin, end = place_dropout(beat, start, missed, run.cycles)
+        reports = channel_reports(beat.samples(run.cycles), RESET_CYCLES + PARTITION_FIRST_EDGE, run.cycles,
+                                  PARTITION_INPUT_DELAY, PARTITION_TIMEBASE_START, 0)
+        arrivals = [arrival for arrival, instant, _ in reports
+                    if begin - 20 < instant / INSTANT_UNITS + RESET_CYCLES + 1 < end + 20]
+        if max(np.diff(arrivals), default=0) == gap:
+            return int(begin)
+    raise RuntimeError(f"no dropout gives a gap of {gap} edges on axis {axis}")
 
 
 def place_dropout(beat, after, missed, cycles):

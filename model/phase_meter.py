@@ -85,18 +85,19 @@ def newest_sample(crossing_time):
     return math.floor(crossing_time + FILTER_LOOKAHEAD) + FIT_WINDOW // 2
 
 
-def channel_crossings(beat, samples, true_crossings, window=FIT_WINDOW):
+def channel_crossings(beat, samples, true_crossings, window=FIT_WINDOW, config=None):
     """Crossings that the beat channel reports, matched to the true fringes.
 
     Returns (measured, present): measured holds (fringe, instant in samples,
     newest sample) for each report, present marks each true crossing 1 if
     it was reported and 0 if not.
     """
-    levels, first = beat_channel.conditioned([int(x) & 0xFFF for x in samples])
+    config = config or beat_channel.Config()
+    levels, first = beat_channel.conditioned([int(x) & 0xFFF for x in samples], config)
     times = np.array([t for _, t in true_crossings])
     present = [0] * len(true_crossings)
     measured = []
-    for n, fine, _ in beat_channel.crossings(levels, window):
+    for n, fine, _ in beat_channel.crossings(levels, window, config.hysteresis):
         instant = n + first - beat_channel.GROUP_DELAY - 1 + fine / INSTANT_UNITS
         k = int(np.argmin(np.abs(times - instant))) if len(times) else -1
         if k < 0 or abs(times[k] - instant) > 1.0:
@@ -195,22 +196,52 @@ REFERENCE_TIMEBASE_START = 1
 PARTITION_TIMEBASE_START = 3
 
 
-def channel_reports(samples, first_edge, stop_edge, input_delay, timebase_start, valid_from):
-    """(arrival edge, instant) of every crossing of a channel that is never cleared.
+# A register write that loads at edge U is sampled by the channel from edge
+# U + 1 on.  A soft reset released at U (CONTROL.run loaded at U) gives a
+# first valid filtered sample FILL_AFTER_RELEASE samples later.
+FILL_AFTER_RELEASE = beat_channel.FILTER_TAPS
+SPAN_BEFORE_FIRING = 2
+
+
+def channel_settings(changes, first_edge, stop_edge):
+    """Channel settings sampled at each edge, from (load edge, Config) changes."""
+    config = beat_channel.Config()
+    pending = sorted(((edge, item) for edge, item in changes if edge < stop_edge), key=lambda change: change[0])
+    sampled = []
+    for edge in range(first_edge, stop_edge):
+        while pending and pending[0][0] < edge:
+            config = pending.pop(0)[1]
+        sampled.append(config)
+    return sampled
+
+
+def channel_reports(samples, first_edge, stop_edge, input_delay, timebase_start, valid_from, changes=()):
+    """(arrival edge, instant, latest release) of every crossing of a channel
+    that is never cleared.
 
     The channel's logic runs from first_edge, and crossing_valid is high in
-    the cycle after the arrival edge.  A partition's channel, once its soft
-    reset is released, reports the same crossings from its first one on.
+    the cycle after the arrival edge.  A partition's channel whose soft
+    reset is released at edge U reports the crossings whose latest release
+    is U or later, because the whole span and the sample that armed the
+    detector must be valid.  changes lists (load edge, Config) settings.
     """
-    config = beat_channel.Config()
+    configs = channel_settings(changes, first_edge, stop_edge)
     edges = []
     for edge in range(first_edge, stop_edge):
         index = edge - input_delay
         edges.append({"sample_valid": int(edge - first_edge >= valid_from),
                       "sample_data": int(samples[index]) & 0xFFF if index >= 0 else 0,
-                      "clear": 0, "config": config})
-    outputs = beat_channel.run(edges, FIT_WINDOW, input_delay, timebase_start)
-    return [(first_edge + c, value) for c, value in enumerate(outputs) if value is not None]
+                      "clear": 0, "config": configs[edge - first_edge]})
+    firings = {}
+    outputs = beat_channel.run(edges, FIT_WINDOW, input_delay, timebase_start, firings=firings)
+    reports = []
+    for c, value in enumerate(outputs):
+        if value is None:
+            continue
+        n, arming = firings[c]
+        latest = min(n - SPAN_BEFORE_FIRING, arming) - FILL_AFTER_RELEASE
+        reports.append((first_edge + c, value, first_edge + latest))
+    return reports
 
 
 def reference_events(reports, first_edge, stop_edge):
@@ -250,24 +281,26 @@ def axis_phases(reports, events):
     """
     result = []
     latest = -1
-    for count, (arrival, instant) in enumerate(reports, start=1):
+    for count, (arrival, instant, release) in enumerate(reports, start=1):
         while latest + 1 < len(events) and events[latest + 1][0] < arrival:
             latest += 1
         ref_instant, ref_count, rate = events[latest][1:] if latest >= 0 else (0, 0, 0)
         interval = axis_model.reference_interval(instant, ref_instant)
         phase = axis_model.phase(count & 0xFFFFFF, ref_count, interval, rate)
-        result.append((arrival, instant, phase))
+        result.append((arrival, instant, phase, release))
     return result
 
 
-def exact_block(sample_sets, resets, cycles):
+def exact_block(sample_sets, resets, cycles, settings=None):
     """Crossings of every axis and the reference loss, for each hardware reset.
 
     sample_sets holds the converter samples of the reference and the four
-    axes, resets the (low, high) stimulus ranges of rst_n.  Returns
-    (epochs, lost, axes): epochs lists (R0, end), lost lists (epoch, first,
-    last) and axes[a] lists (epoch, arrival, instant, z).
+    axes, resets the (low, high) stimulus ranges of rst_n, and settings[a]
+    the (load edge, Config) changes of axis a's channel.  Returns (epochs,
+    lost, axes): epochs lists (R0, end), lost lists (epoch, first, last) and
+    axes[a] lists (epoch, arrival, instant, z, latest release).
     """
+    settings = settings or [[] for _ in range(4)]
     epochs = []
     for number, (low, high) in enumerate(resets):
         end = resets[number + 1][0] if number + 1 < len(resets) else cycles
@@ -277,11 +310,13 @@ def exact_block(sample_sets, resets, cycles):
     for number, (origin, end) in enumerate(epochs):
         reference = channel_reports(sample_sets[0], origin + REFERENCE_FIRST_EDGE, end,
                                     REFERENCE_INPUT_DELAY, REFERENCE_TIMEBASE_START, 1)
+        reference = [(arrival, instant) for arrival, instant, _ in reference]
         events, lost = reference_events(reference, origin + REFERENCE_FIRST_EDGE, end)
         lost_ranges.extend((number, first, last) for first, last in lost)
         for axis in range(4):
+            changes = [(edge, config) for edge, config in settings[axis] if origin <= edge < end]
             reports = channel_reports(sample_sets[axis + 1], origin + PARTITION_FIRST_EDGE, end,
-                                      PARTITION_INPUT_DELAY, PARTITION_TIMEBASE_START, 0)
+                                      PARTITION_INPUT_DELAY, PARTITION_TIMEBASE_START, 0, changes)
             axes[axis].extend((number,) + item for item in axis_phases(reports, events))
     return epochs, lost_ranges, axes
 

@@ -27,10 +27,12 @@ class Beat:
     The frequency is piecewise linear between breakpoints, so the phase is
     piecewise quadratic and known exactly at any instant.  Raised-cosine
     phase bumps move single crossings, and the amplitude is piecewise
-    linear between its own breakpoints.
+    linear between its own breakpoints. A constant dc level may be added
+    to every sample.
     """
 
-    def __init__(self, frequency_mhz, phase=0.0, amplitude=1000.0):
+    def __init__(self, frequency_mhz, phase=0.0, amplitude=1000.0, dc=0.0):
+        self.dc = float(dc)
         self.times = [0.0]
         self.rates = [fringes_per_sample(frequency_mhz)]
         self.start_phase = phase
@@ -93,7 +95,7 @@ class Beat:
     # samples at sampling edges 0 .. cycles-1
     def samples(self, cycles):
         n = np.arange(cycles, dtype=float)
-        value = np.rint(self.amplitude(n) * np.sin(2.0 * math.pi * self.phase(n)))
+        value = np.rint(self.amplitude(n) * np.sin(2.0 * math.pi * self.phase(n)) + self.dc)
         return np.clip(value, -FULL_SCALE, FULL_SCALE).astype(int)
 
     # instants at which the phase passes each whole fringe

@@ -39,6 +39,7 @@ module phase_meter_tb;
   localparam int GROUP_DROPS     = 6;
   localparam int COUNTERS        = 7;
   localparam int DROPPED_RANGE   = 8;
+  localparam int TIMESTAMP_RACE  = 9;
   localparam int WAIT_RESPONSE   = 1;
   localparam int IDLE_GAPS       = 2;
   localparam int PINNED          = 4;
@@ -49,6 +50,7 @@ module phase_meter_tb;
   localparam int CROSSING_RECORD = 1;
   localparam int LOST_RECORD     = 2;
   localparam int EPOCH_RECORD    = 3;
+  localparam int SETTING_RECORD  = 4;
 
   // per-axis expectation bits of a strobe row
   localparam int CHECK_POSITION  = 8'h01;
@@ -86,10 +88,24 @@ module phase_meter_tb;
   localparam int  FIRST_WINDOW     = 150;
   localparam int  RANKING_SPAN     = 500;
   localparam int  GAIN_MARGIN      = 16;
-  localparam int  LOST_GAP         = 26;
+  localparam int  LOST_GAP         = 25;
+  localparam int  RACE_DEPTH       = 256;
   localparam int  REFERENCE_SETTLE = 1500;
   localparam int  HALF_FRINGE      = 32768;
   localparam logic [11:0] SETTING_RESET [0:5] = '{12'h000, 12'h040, 12'hE7C, 12'hEF6, 12'h138, 12'h2AC};
+
+  // A one-word write loads its partition register WRITE_TO_SEEN edges
+  // before the monitor first sees the response header. A crossing reaches
+  // the timestamp buffer ARRIVAL_TO_STAMP edges after it arrives, and a
+  // TIMESTAMP read meets the buffer READ_TO_SEEN edges before the monitor
+  // first sees its word.
+  localparam int  WRITE_TO_SEEN    = 4;
+  localparam int  ARRIVAL_TO_STAMP = 3;
+  localparam int  READ_TO_SEEN     = 7;
+
+  // The decoder takes the next data word of an axis write only once the
+  // partition has answered the one before, which takes at least this long.
+  localparam int  WORD_CYCLES_MIN  = 5;
 
   // ----------------------------------------------------------------
   // Design
@@ -162,10 +178,14 @@ module phase_meter_tb;
   int    expect_start[$];
   int    expect_count[$];
   int    expect_ticket[$];
+  int    expect_request[$];
   logic [31:0] expect_header[$];
   logic [31:0] response_words[0:299];
+  int    response_seen[0:299];
   int    response_length = 0;
+  int    word_first_seen = -1;
   logic [31:0] captured[0:299];
+  int    captured_seen[0:299];
   int    captured_length = 0;
   bit    rsp_held = 1'b0;
   logic [31:0] rsp_data_held;
@@ -225,6 +245,16 @@ module phase_meter_tb;
   int          list_arrival[0:LIST_DEPTH - 1];
   logic [31:0] list_instant[0:LIST_DEPTH - 1];
   logic [39:0] list_phase[0:LIST_DEPTH - 1];
+  int          list_latest[0:LIST_DEPTH - 1];
+
+  // channel settings that the model follows, with the edges that load them
+  bit          setting_modelled[0:4];
+  int          model_setting_count = 0;
+  int          model_setting_unit[0:255];
+  int          model_setting_index[0:255];
+  logic [11:0] model_setting_value[0:255];
+  int          model_setting_edge[0:255];
+  bit          model_setting_seen[0:255];
 
   // register shadows from the words the bench has sent; index 4 is the top
   bit          shadow_run[0:3];
@@ -245,6 +275,8 @@ module phase_meter_tb;
   int          epoch_end[0:EPOCH_DEPTH - 1];
   int          epoch_settle[0:EPOCH_DEPTH - 1];
   bit          epoch_usable[0:EPOCH_DEPTH - 1];
+  int          epoch_release[0:EPOCH_DEPTH - 1];
+  int          epoch_first[0:EPOCH_DEPTH - 1];
   int          epoch_open[0:3];
 
   // one simulated run epoch
@@ -261,6 +293,17 @@ module phase_meter_tb;
   logic [31:0] state_instant[0:SIM_DEPTH - 1];
   int          exact_until;
   int          exact_words = 0;
+  int          exact_lost_words = 0;
+  int          epoch_lost_at;
+
+  // timestamp reads timed against the buffer writes
+  int          race_actions = 0;
+  int          race_count = 0;
+  int          race_action[0:RACE_DEPTH - 1];
+  int          race_axis[0:RACE_DEPTH - 1];
+  int          race_entry[0:RACE_DEPTH - 1];
+  int          race_meet[0:RACE_DEPTH - 1];
+  logic [31:0] race_value[0:RACE_DEPTH - 1];
 
   // ----------------------------------------------------------------
   // Reporting
@@ -345,6 +388,17 @@ module phase_meter_tb;
           lost_last[lost_count]  = int'(word[23:0]);
           lost_count++;
         end
+        SETTING_RECORD: begin
+          if (model_setting_count < 256) begin
+            model_setting_unit[model_setting_count]  = int'(word[59:56]);
+            model_setting_index[model_setting_count] = int'(word[55:52]);
+            model_setting_value[model_setting_count] = word[51:40];
+            model_setting_edge[model_setting_count]  = int'(word[23:0]);
+            model_setting_seen[model_setting_count]  = 1'b0;
+            model_setting_count++;
+          end
+          setting_modelled[int'(word[59:56])] = 1'b1;
+        end
         CROSSING_RECORD: begin
           int axis;
           axis = int'(word[59:58]);
@@ -354,6 +408,7 @@ module phase_meter_tb;
           list_arrival[listed] = int'(word[55:32]);
           list_instant[listed] = word[31:0];
           list_phase[listed]   = channel[k + 1][39:0];
+          list_latest[listed]  = int'(channel[k + 1][63:40]);
           listed++;
           k++;
         end
@@ -412,6 +467,8 @@ module phase_meter_tb;
     address = int'(header_word[23:12]) + index - 1;
     if (address > 12'hFFF)
       return;
+    if (target < 4 && header_word[7:0] != 8'd0 && setting_modelled[target] && address >= 2 && address <= 7)
+      fail($sformatf("axis %0d: a modelled setting written by a burst, whose load edge the bench cannot see", target));
     if (target < 4)
       note_axis_write(target, address, data);
     else if (target == 4 && address >= 4 && address <= 9)
@@ -441,6 +498,10 @@ module phase_meter_tb;
   task automatic note_setting(int unit, int index, logic [31:0] data);
     bit moved;
     shadow_setting[unit][index] = (index == 1) ? {1'b0, data[10:0]} : data[11:0];
+
+    // the model follows every write of a modelled unit, checked at its response
+    if (setting_modelled[unit])
+      return;
     moved = 1'b0;
     for (int k = 0; k < 6; k++)
       if (shadow_setting[unit][k] != SETTING_RESET[k])
@@ -460,6 +521,8 @@ module phase_meter_tb;
       epoch_start[epoch_count]  = edge_count;
       epoch_end[epoch_count]    = NEVER;
       epoch_settle[epoch_count] = int'(shadow_settle[axis]);
+      epoch_release[epoch_count] = -1;
+      epoch_first[epoch_count]  = -1;
       epoch_usable[epoch_count] = !setting_moved[axis] && !setting_moved[4] &&
                                   setting_restored[axis] < edge_count - 20 &&
                                   setting_restored[4] < edge_count - REFERENCE_SETTLE;
@@ -512,6 +575,8 @@ module phase_meter_tb;
     for (int row = 0; row < 2048; row++)
       for (int axis = 0; axis < 4; axis++)
         received_seen[row][axis] = 1'b0;
+    for (int unit = 0; unit <= 4; unit++)
+      setting_modelled[unit] = 1'b0;
     reset_shadows();
     trace = $test$plusargs("trace");
 
@@ -611,13 +676,17 @@ module phase_meter_tb;
       else if (rsp_data !== rsp_data_held || rsp_last !== rsp_last_held)
         fail("rsp_data or rsp_last changed while held");
     end
+    if (rsp_valid === 1'b1 && !rsp_held)
+      word_first_seen = edge_count;
     rsp_held = (rsp_valid === 1'b1) && (rsp_ready !== 1'b1);
     rsp_data_held = rsp_data;
     rsp_last_held = rsp_last;
     if (rsp_valid !== 1'b1 || rsp_ready !== 1'b1)
       return;
-    if (response_length < 300)
+    if (response_length < 300) begin
       response_words[response_length] = rsp_data;
+      response_seen[response_length]  = word_first_seen;
+    end
     response_length++;
     if (rsp_last === 1'b1) begin
       check_response();
@@ -629,6 +698,7 @@ module phase_meter_tb;
     int kind;
     int start;
     int count;
+    int request_word;
     logic [63:0] expected;
     if (expect_kind.size() == 0) begin
       fail($sformatf("response %08x without a request", response_words[0]));
@@ -638,7 +708,9 @@ module phase_meter_tb;
     start = expect_start.pop_front();
     count = expect_count.pop_front();
     void'(expect_ticket.pop_front());
+    request_word = expect_request.pop_front();
     if (kind == 0) begin
+      note_write_load(request_word);
       if (response_length != count)
         fail($sformatf("response to %08x has %0d words, expected %0d",
                        actions[start][31:0], response_length, count));
@@ -655,11 +727,57 @@ module phase_meter_tb;
         fail($sformatf("response header %08x, expected %08x", response_words[0], header_value));
       if (response_length != count)
         fail($sformatf("response to %08x has %0d words, expected %0d", header_value, response_length, count));
-      for (int k = 0; k < response_length && k < 300; k++)
+      for (int k = 0; k < response_length && k < 300; k++) begin
         captured[k] = response_words[k];
+        captured_seen[k] = response_seen[k];
+      end
       captured_length = response_length;
     end
     responses_done++;
+  endtask
+
+  // A one-word axis write loads its register WRITE_TO_SEEN edges before the
+  // monitor first sees its response header. A CONTROL write of 1 releases
+  // the soft reset at that edge, and a modelled setting must load at the
+  // edge that the model took.
+  task automatic note_write_load(int request_word);
+    logic [31:0] header_word;
+    logic [31:0] data;
+    logic [11:0] value;
+    int axis;
+    int address;
+    int load;
+    bit found;
+    if (request_word < 0)
+      return;
+    header_word = actions[request_word][31:0];
+    if (header_word[31:28] != WRITE || header_word[27:24] > 4'd3 || header_word[7:0] != 8'd0 ||
+        response_words[0][11:8] != 4'd0)
+      return;
+    data    = actions[request_word + 1][31:0];
+    axis    = int'(header_word[25:24]);
+    address = int'(header_word[23:12]);
+    load    = response_seen[0] - WRITE_TO_SEEN;
+    if (address == 0 && data[0]) begin
+      for (int number = epoch_count - 1; number >= 0; number--)
+        if (epoch_axis[number] == axis && epoch_release[number] < 0 &&
+            epoch_start[number] <= load && epoch_start[number] >= load - 40) begin
+          epoch_release[number] = load;
+          break;
+        end
+    end else if (address >= 2 && address <= 7 && setting_modelled[axis]) begin
+      value = (address == 3) ? {1'b0, data[10:0]} : data[11:0];
+      found = 1'b0;
+      for (int k = 0; k < model_setting_count; k++)
+        if (model_setting_unit[k] == axis && model_setting_index[k] == address - 2 &&
+            model_setting_value[k] == value && model_setting_edge[k] == load) begin
+          model_setting_seen[k] = 1'b1;
+          found = 1'b1;
+        end
+      if (!found)
+        fail($sformatf("axis %0d: setting %0d = %03x loaded at edge %0d, which the model does not list",
+                       axis, address - 2, value, load));
+    end
   endtask
 
   // rows whose strobe edge is now: FIFO depth seen by that strobe
@@ -895,8 +1013,11 @@ module phase_meter_tb;
   // drive one packet; returns 0 if a hardware reset cut it off
   task automatic drive_packet(int first, int length, bit gaps, output bit completed);
     int epoch;
+    int taken;
+    int previous;
     epoch = reset_epoch;
     completed = 1'b0;
+    previous = -1;
     for (int k = 0; k < length; k++) begin
       if (gaps && ($urandom % 4) == 0) begin
         cfg_valid = 1'b0;
@@ -914,6 +1035,10 @@ module phase_meter_tb;
           return;
         end
       end while (cfg_ready !== 1'b1);
+      taken = edge_count;
+      if (k >= 3 && !gaps && issued_write(actions[first][31:0], k - 2) && taken - previous < WORD_CYCLES_MIN)
+        fail($sformatf("data word %0d of %08x taken %0d cycles after the one before", k, actions[first][31:0], taken - previous));
+      previous = taken;
       note_request_word(actions[first][31:0], k, actions[first + k][31:0]);
       @(negedge clk);
     end
@@ -921,6 +1046,15 @@ module phase_meter_tb;
     cfg_last  = 1'b0;
     completed = 1'b1;
   endtask
+
+  // a data word of an axis write that the decoder issues to the partition
+  function automatic bit issued_write(logic [31:0] header_word, int index);
+    int address;
+    address = int'(header_word[23:12]) + index - 1;
+    if (header_word[31:28] != WRITE || header_word[27:24] > 4'd3 || index - 1 > int'(header_word[7:0]))
+      return 1'b0;
+    return address == 0 || (address >= 2 && address <= 8) || (address >= 12'h200 && address <= 12'h3FF);
+  endfunction
 
   task automatic wait_response(int ticket);
     int deadline;
@@ -946,6 +1080,7 @@ module phase_meter_tb;
     expect_start.push_back(0);
     expect_count.push_back(words);
     expect_ticket.push_back(ticket);
+    expect_request.push_back(-1);
     expect_header.push_back(expected_header);
     ok = 1'b0;
     do
@@ -974,6 +1109,7 @@ module phase_meter_tb;
     expect_start.push_back(0);
     expect_count.push_back(1);
     expect_ticket.push_back(ticket);
+    expect_request.push_back(-1);
     expect_header.push_back({WRITE, target, address, 4'h0, 8'h00});
     do
       @(posedge clk);
@@ -1028,6 +1164,7 @@ module phase_meter_tb;
           expect_start.push_back(pointer + 2 + length);
           expect_count.push_back(responses);
           expect_ticket.push_back(ticket);
+          expect_request.push_back(pointer + 1);
           drive_packet(pointer + 1, length, (flags & IDLE_GAPS) != 0, completed);
           if (completed && (flags & WAIT_RESPONSE))
             wait_response(ticket);
@@ -1061,6 +1198,10 @@ module phase_meter_tb;
           check_dropped_range(flags, int'(actions[pointer + 1][15:0]), int'(actions[pointer + 1][31:16]));
           pointer += 1 + length;
         end
+        TIMESTAMP_RACE: begin
+          race_timestamps(flags & 3, int'(actions[pointer + 1][23:16]), int'(actions[pointer + 1][15:0]));
+          pointer += 1 + length;
+        end
         default: begin
           fail($sformatf("unknown action %0d", kind));
           pointer += 1;
@@ -1080,6 +1221,7 @@ module phase_meter_tb;
         void'(expect_start.pop_front());
         void'(expect_count.pop_front());
         void'(expect_ticket.pop_front());
+        void'(expect_request.pop_front());
         responses_done++;
       end
       while (expect_header.size() > 0)
@@ -1192,6 +1334,43 @@ module phase_meter_tb;
                      axis, list_arrival[newest], index_edge));
     $display("axis %0d: %0d timestamps exact, crossings at edges %0d to %0d", axis, entries,
              list_arrival[matched_from], list_arrival[newest]);
+  endtask
+
+  // TIMESTAMP_INDEX, then a burst read from lead entries past it. The edge
+  // at which each word met the buffer is kept and judged at the end.
+  task automatic race_timestamps(int axis, int lead, int entries);
+    bit ok;
+    int first;
+    int gathered;
+    read_registers(axis[3:0], TIMESTAMP_INDEX, 1, ok);
+    if (!ok) begin
+      fail($sformatf("axis %0d: TIMESTAMP_INDEX read failed", axis));
+      return;
+    end
+    first = (int'(captured[1][7:0]) + lead) % 256;
+    gathered = 0;
+    while (gathered < entries) begin
+      int chunk;
+      chunk = entries - gathered;
+      if (first + chunk > 256)
+        chunk = 256 - first;
+      read_registers(axis[3:0], TIMESTAMP + 12'(first), chunk, ok);
+      if (!ok) begin
+        fail($sformatf("axis %0d: TIMESTAMP read failed", axis));
+        return;
+      end
+      for (int k = 0; k < chunk && race_count < RACE_DEPTH; k++) begin
+        race_action[race_count] = race_actions;
+        race_axis[race_count]   = axis;
+        race_entry[race_count]  = (first + k) % 256;
+        race_meet[race_count]   = captured_seen[1 + k] - READ_TO_SEEN;
+        race_value[race_count]  = captured[1 + k];
+        race_count++;
+      end
+      gathered += chunk;
+      first = (first + chunk) % 256;
+    end
+    race_actions++;
   endtask
 
   task automatic check_counters();
@@ -1315,7 +1494,7 @@ module phase_meter_tb;
       int interval;
       longint difference;
       if (k > first && list_arrival[k] - list_arrival[k - 1] >= LOST_GAP && lost_at == NEVER)
-        lost_at = list_arrival[k - 1] + LOST_GAP;
+        lost_at = list_arrival[k - 1] + LOST_GAP + 1;
       start = list_arrival[k] + 2;
       if (held >= 0 && last_start + 4 <= start) begin
         schedule_index[schedule_count]    = held;
@@ -1367,6 +1546,7 @@ module phase_meter_tb;
     writes = 0;
     state_count = 0;
     exact_until = NEVER;
+    epoch_lost_at = lost_at;
     for (int u = 0; u < schedule_count; u++) begin
       int k;
       int written_at;
@@ -1399,6 +1579,7 @@ module phase_meter_tb;
       // cycle 3: a large innovation once settled leaves the state as it was
       if (settled && (innovation > HALF_FRINGE || innovation < -HALF_FRINGE)) begin
         lost_at = schedule_start[u] + 3;
+        epoch_lost_at = lost_at;
         continue;
       end
       gains = '0;
@@ -1429,7 +1610,9 @@ module phase_meter_tb;
   endtask
 
   // Compares the words of one run epoch with the model started at crossing
-  // first; returns the words that matched before the first mismatch.
+  // first; returns the words that matched before the first mismatch. Words
+  // of a lost axis carry the held state extrapolated over the saturated
+  // interval, and the flags follow the state writes and the loss edge.
   task automatic compare_epoch(int number, int first, int horizon, bit report,
                                output int matched, output int compared, output int mismatches);
     int axis;
@@ -1439,17 +1622,20 @@ module phase_meter_tb;
     int drops;
     int previous_stage;
     int first_row;
+    int release_edge;
     axis = epoch_axis[number];
+    release_edge = epoch_release[number] >= 0 ? epoch_release[number] : epoch_start[number];
     last = first;
     while (last + 1 < list_first[axis + 1] && list_epoch[last + 1] == list_epoch[first] &&
            list_arrival[last + 1] < horizon)
       last++;
     schedule_epoch(first, last, lost_at);
     for (int k = 0; k < lost_count; k++)
-      if (lost_epoch[k] == list_epoch[first] && lost_last[k] >= epoch_start[number] && lost_first[k] < horizon)
-        if ((lost_first[k] > epoch_start[number] ? lost_first[k] : epoch_start[number]) + 1 < lost_at)
-          lost_at = (lost_first[k] > epoch_start[number] ? lost_first[k] : epoch_start[number]) + 1;
+      if (lost_epoch[k] == list_epoch[first] && lost_last[k] >= release_edge && lost_first[k] < horizon)
+        if ((lost_first[k] > release_edge ? lost_first[k] : release_edge) + 1 < lost_at)
+          lost_at = (lost_first[k] > release_edge ? lost_first[k] : release_edge) + 1;
     update_epoch(axis, epoch_settle[number], lost_at);
+    lost_at = epoch_lost_at;
 
     matched = 0;
     compared = 0;
@@ -1464,6 +1650,9 @@ module phase_meter_tb;
       int stage;
       int strobe_edge;
       int dropped_here;
+      int writes;
+      bit lost;
+      bit settled;
       logic [63:0] word;
       logic [31:0] strobe_instant;
       longint interval;
@@ -1471,6 +1660,7 @@ module phase_meter_tb;
       longint velocity;
       logic [39:0] expected;
       logic [7:0] age;
+      logic [2:0] flags;
       strobe_edge = row_edge(row);
       stage = strobe_edge + 4;
       if (stage >= epoch_end[number] || stage >= horizon || stage >= exact_until)
@@ -1487,10 +1677,13 @@ module phase_meter_tb;
       if (!received_seen[row][axis])
         continue;
       word = received_word[row][axis];
-      if (word[8] !== 1'b1 || word[12] !== 1'b0)
+      if (word[8] !== 1'b1)
         continue;
 
-      // extrapolation to the strobe instant
+      // extrapolation to the strobe instant, or over the whole interval once lost
+      lost = lost_at <= stage;
+      writes = pointer + 1;
+      settled = writes != 0 && writes >= epoch_settle[number];
       strobe_instant = 32'((strobe_edge - origin_of(strobe_edge) - 1) * 256 - 128);
       if (pointer < 0) begin
         position = 0;
@@ -1502,17 +1695,23 @@ module phase_meter_tb;
         interval = longint'(signed'(strobe_instant - state_instant[pointer]));
         interval = interval < 0 ? 0 : (interval > 65535 ? 65535 : interval);
       end
+      if (lost)
+        interval = 65535;
       expected = 40'(wrap40(position + (((velocity >>> 16) * interval) >>> 16)));
       age = 8'(interval >> 8);
+      flags = {!lost && settled, lost, !settled};
       compared++;
-      if (word[63:24] === expected && word[7:0] === age && word[10] === 1'(dropped_here)) begin
+      if (lost && report)
+        exact_lost_words++;
+      if (word[63:24] === expected && word[7:0] === age && word[10] === 1'(dropped_here) && word[13:11] === flags) begin
         if (mismatches == 0)
           matched++;
       end else begin
         mismatches++;
         if (report)
-          fail($sformatf("strobe %0d (edge %0d) axis %0d: word %010x age %0d dropped %b, exact model %010x age %0d dropped %0d",
-                         row, strobe_edge, axis, word[63:24], word[7:0], word[10], expected, age, dropped_here));
+          fail($sformatf("strobe %0d (edge %0d) axis %0d: word %010x age %0d dropped %b flags %03b, exact model %010x age %0d dropped %0d flags %03b",
+                         row, strobe_edge, axis, word[63:24], word[7:0], word[10], word[13:11],
+                         expected, age, dropped_here, flags));
         else
           return;
       end
@@ -1530,8 +1729,26 @@ module phase_meter_tb;
                          row, axis, received_word[row][axis][63:24], received_word[row][axis][7:0]));
   endtask
 
+  // The first crossing of a run whose release edge is known is the first
+  // one whose span and arming sample follow that edge. Other runs find it
+  // by trial.
+  function automatic int first_after_release(int number);
+    int axis;
+    int epoch;
+    axis = epoch_axis[number];
+    epoch = hard_epoch_of(epoch_start[number]);
+    for (int k = list_first[axis]; k < list_first[axis + 1]; k++)
+      if (list_epoch[k] == epoch && list_arrival[k] > epoch_release[number] && list_latest[k] >= epoch_release[number])
+        return list_arrival[k] < epoch_end[number] ? k : -1;
+    return -1;
+  endfunction
+
   task automatic check_exact();
     check_held_words();
+    for (int k = 0; k < model_setting_count; k++)
+      if (!model_setting_seen[k])
+        fail($sformatf("axis %0d: the model's setting %0d = %03x at edge %0d was never written", model_setting_unit[k],
+                       model_setting_index[k], model_setting_value[k], model_setting_edge[k]));
     for (int number = 0; number < epoch_count; number++) begin
       int axis;
       int best;
@@ -1540,41 +1757,113 @@ module phase_meter_tb;
       int compared;
       int mismatches;
       int epoch;
+      string how;
       axis = epoch_axis[number];
       if (!epoch_usable[number]) begin
         $display("axis %0d: run from edge %0d not compared exactly, its settings were changed", axis, epoch_start[number]);
         continue;
       end
 
-      // the first crossing after the release of the soft reset is found by trial
       epoch = hard_epoch_of(epoch_start[number]);
       best = -1;
       best_matched = -1;
-      for (int k = list_first[axis]; k < list_first[axis + 1]; k++) begin
-        if (list_epoch[k] != epoch || list_arrival[k] < epoch_start[number])
-          continue;
-        if (list_arrival[k] > epoch_start[number] + FIRST_WINDOW || list_arrival[k] >= epoch_end[number])
-          break;
-        compare_epoch(number, k, epoch_start[number] + RANKING_SPAN, 1'b0, matched, compared, mismatches);
-        if (mismatches == 0)
-          matched += 100000;
-        if (matched > best_matched) begin
-          best = k;
-          best_matched = matched;
+      if (epoch_release[number] >= 0) begin
+        best = first_after_release(number);
+        how = $sformatf("released at edge %0d", epoch_release[number]);
+      end else begin
+        how = "found by trial";
+        for (int k = list_first[axis]; k < list_first[axis + 1]; k++) begin
+          if (list_epoch[k] != epoch || list_arrival[k] < epoch_start[number])
+            continue;
+          if (list_arrival[k] > epoch_start[number] + FIRST_WINDOW || list_arrival[k] >= epoch_end[number])
+            break;
+          compare_epoch(number, k, epoch_start[number] + RANKING_SPAN, 1'b0, matched, compared, mismatches);
+          if (mismatches == 0)
+            matched += 100000;
+          if (matched > best_matched) begin
+            best = k;
+            best_matched = matched;
+          end
         end
       end
       if (best < 0) begin
         $display("axis %0d: run from edge %0d has no crossing to compare", axis, epoch_start[number]);
         continue;
       end
+      epoch_first[number] = best;
       compare_epoch(number, best, NEVER, 1'b1, matched, compared, mismatches);
       exact_words += compared;
-      $display("axis %0d: run from edge %0d, first crossing at edge %0d: %0d of %0d words exact%s",
-               axis, epoch_start[number], list_arrival[best], compared - mismatches, compared,
+      $display("axis %0d: run from edge %0d, %s, first crossing at edge %0d: %0d of %0d words exact%s",
+               axis, epoch_start[number], how, list_arrival[best], compared - mismatches, compared,
                exact_until < NEVER ? $sformatf(" (gains unknown from edge %0d)", exact_until) : "");
     end
     if (epoch_count > 0 && exact_words == 0)
       fail("no word was compared with the exact model");
+    check_races();
+  endtask
+
+  // Each timed TIMESTAMP read must return the instant of the last crossing
+  // written to its entry at or before the edge at which the read met the
+  // buffer, and every race action must have met a write in the same cycle.
+  task automatic check_races();
+    int hits[0:15];
+    int known;
+    for (int action = 0; action < 16; action++)
+      hits[action] = 0;
+    known = 0;
+    for (int r = 0; r < race_count; r++) begin
+      int number;
+      int axis;
+      int last;
+      int lost_at;
+      int ordinal;
+      int writer;
+      axis = race_axis[r];
+      number = -1;
+      for (int k = 0; k < epoch_count; k++)
+        if (epoch_axis[k] == axis && epoch_first[k] >= 0 && epoch_release[k] >= 0 &&
+            epoch_release[k] < race_meet[r] && race_meet[r] < epoch_end[k])
+          number = k;
+      if (number < 0)
+        continue;
+      last = epoch_first[number];
+      while (last + 1 < list_first[axis + 1] && list_epoch[last + 1] == list_epoch[last] &&
+             list_arrival[last + 1] < epoch_end[number])
+        last++;
+      schedule_epoch(epoch_first[number], last, lost_at);
+      ordinal = 0;
+      writer = -1;
+      for (int k = epoch_first[number]; k <= last && list_arrival[k] + ARRIVAL_TO_STAMP <= race_meet[r]; k++) begin
+        bit dropped;
+        dropped = 1'b0;
+        for (int d = 0; d < drop_count; d++)
+          if (drop_arrival[d] == list_arrival[k])
+            dropped = 1'b1;
+        if (dropped)
+          continue;
+        if (ordinal % 256 == race_entry[r])
+          writer = k;
+        ordinal++;
+      end
+      if (writer < 0)
+        continue;
+      if (trace)
+        $display("timed read %0d: entry %0d met the buffer %0d edges after its write", race_action[r], race_entry[r],
+                 race_meet[r] - list_arrival[writer] - ARRIVAL_TO_STAMP);
+      known++;
+      if (list_arrival[writer] + ARRIVAL_TO_STAMP == race_meet[r] && race_action[r] < 16)
+        hits[race_action[r]]++;
+      if (race_value[r] !== list_instant[writer])
+        fail($sformatf("axis %0d: TIMESTAMP entry %0d read at edge %0d is %08x, expected %08x written at edge %0d",
+                       axis, race_entry[r], race_meet[r], race_value[r], list_instant[writer],
+                       list_arrival[writer] + ARRIVAL_TO_STAMP));
+    end
+    for (int action = 0; action < race_actions && action < 16; action++)
+      if (hits[action] == 0)
+        fail($sformatf("timed timestamp read %0d met no write in the same cycle", action));
+    if (race_actions > 0)
+      $display("%0d timed timestamp words, %0d of known content, %0d read in the cycle of their write",
+               race_count, known, hits.sum());
   endtask
 
   // ----------------------------------------------------------------
@@ -1627,8 +1916,8 @@ module phase_meter_tb;
           fail($sformatf("axis %0d: no word carried the dropped flag", axis));
     end
     check_exact();
-    $display("%0d groups, %0d strobes, %0d dropped, %0d requests, %0d words compared exactly",
-             groups_complete, row_count, skipped_rows, requests_sent, exact_words);
+    $display("%0d groups, %0d strobes, %0d dropped, %0d requests, %0d words compared exactly, %0d of them lost",
+             groups_complete, row_count, skipped_rows, requests_sent, exact_words, exact_lost_words);
     finish_run();
   endtask
 
