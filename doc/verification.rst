@@ -452,23 +452,24 @@ of the scan tests, in the bench's own build folder.
    Run                 Result   Figures
    ==================  =======  ===================================================================
    ``workload``        pass     latency 25 cycles (limit 32), strobe rate 20.00 MHz, 2,492 words
-                                exact, 2,084 within tolerance
-   ``hard_reset``      pass     815 groups of 816 strobes, one lost in the reset as allowed; 980
-                                words exact; 64 timestamps kept through the reset
-   ``soft_reset``      pass     2,229 words exact, 2,003 within tolerance
-   ``config``          pass     126 requests, 3 timestamp checks, 112 words exact
+                                exact; 96 timed timestamp reads, 4 of them in the cycle of their
+                                write
+   ``hard_reset``      pass     871 groups of 874 strobes; 994 words exact
+   ``soft_reset``      pass     2,469 words exact, with offset trim, hysteresis and taps changed
+                                and five settings moved on a running axis
+   ``config``          pass     162 requests; 112 words exact
    ``backpressure``    pass     37 groups dropped, DROPPED_GROUPS 37; 2,204 words exact
-   ``fit_sweep``       pass     8 timestamp checks, 3,600 words exact, 3,446 within tolerance
-   ``common_beat``     pass     657 words exact, 207 within tolerance, mean error 0.0002 fringe
-   ``doppler``         pass     1,968 words exact, 1,803 within tolerance
-   ``beat_lost``       pass     1,984 words exact
+   ``fit_sweep``       pass     3,600 words exact
+   ``common_beat``     pass     657 words exact
+   ``doppler``         pass     1,968 words exact
+   ``beat_lost``       pass     1,941 words exact, 201 of them flagged lost
    ``early_crossing``  pass     DROPPED 5 on axis 2 and 4 on axis 1 as the schedule gives,
                                 0 on axis 3; 1,400 words exact
-   ``reference_lost``  pass     1,430 words exact
-   ``dropout``         pass     1,238 words exact, 371 of them on the saturating axis 0
+   ``reference_lost``  pass     2,378 words exact, 948 of them flagged lost
+   ``dropout``         pass     1,422 words exact, 184 of them flagged lost
    ==================  =======  ===================================================================
 
-All twelve runs take about 1.3 s together after a build of about 10 s.
+All twelve runs take about 1.4 s together after a build of about 10 s.
 The latency of 25 cycles equals the specification's count at
 FIT_WINDOW = 2.
 
@@ -691,6 +692,12 @@ are given in the specification, section 15.4.
                             both levels (R9)
    skew across the levels   top registers against the partitions' port       ``scripts/clock_report.tcl``  ``check-clocks``
                             registers, at the slow and fast corners
+   global-route overflow    no gcell edge over capacity after the last       ``tools/route_overflow.py``   ``check-route-overflow``
+                            global route of each level's route stage and
+                            of its ECO
+   hand-off views           each view read back by the program that          ``scripts/check_views.*``     ``check-views``
+                            integration uses, and the SDC with nothing but
+                            the views
    =======================  ===============================================  ============================  =====================
 
 The bad inputs are listed below.
@@ -710,12 +717,17 @@ The bad inputs are listed below.
    rail drops              a narrowed VDDA strap (3.98%), and two report files of the
                            sign-off format whose digital drops sum to 3.15% on VDD
    skew across the levels  a placed design, whose clock is timed as propagated with no tree
+   global-route overflow   the top's route-stage log with an overflow message planted after
+                           its last incremental route
+   hand-off views          the top's GDS with the converter stub emptied, its slow Liberty
+                           cut short, and its SDC sourcing the sign-off helper again
    ======================  ===================================================================
 
 The floorplan check (``scripts/check_floorplan.py``, ``make
 check-floorplan``) holds the placed and final layouts to the floorplan
 and scan targets, and ``make check-floorplan-bad`` shows it failing on
-a known bad placement.
+three bad layouts: a partition placement, a top DEF with the strobe pin
+on the east edge and one with an extra signal pin.
 
 6 Open items
 ============
@@ -725,3 +737,22 @@ the model. There are none. Every run passes in the compiled simulator
 and in the four-state simulator, with the exact comparison of section
 4.3 on every word of a running axis, including words flagged lost and
 runs whose channel settings were moved while they ran.
+
+7 Limits of the testbench
+=========================
+
+The points below were found while the cases of section 5.3 were
+written. They are not failures, and no case covers them.
+
+* A SETTLE_COUNT write while an axis runs changes its settled flag at
+  once, but the model reads SETTLE_COUNT only when a run starts. No
+  case makes that write.
+* Changes to the reference channel's settings are not modelled, so a
+  run that makes them is not compared exactly.
+* The release of a soft reset and the load edge of a setting written
+  one word at a time follow the RTL's timing as the specification
+  states it. The bench checks both against each write's response, but
+  the interface does not guarantee them.
+* The bench takes the data words of an axis write at least 5 cycles
+  apart, the lower figure of the specification's 5 to 6 cycles. A K2
+  write that waits for a filter read takes 7.

@@ -228,8 +228,9 @@ next edge.
 
 With the partitions answering two cycles after their pin register takes
 a request, a data word of an axis write or read takes 5 to 6 cycles and
-a top register word 4 to 5, while the streams are not held. These
-figures are not part of the interface.
+a top register word 4 to 5, while the streams are not held. A K2 write
+that must wait for a read of the filter's gains takes 7. These figures
+are not part of the interface.
 
 7.3.6 Top registers
 ~~~~~~~~~~~~~~~~~~~
