@@ -53,9 +53,13 @@ extract_routed $::env(RESULTS_DIR)/6_0_eco_before.spef
 eco_figures before
 
 # A level may ask for slew and load repair with a margin, in percent,
-# for misses that only sign-off's extraction shows.
+# for misses that only sign-off's extraction shows, and for hold repair
+# wherever hold slack is below a floor of its own.
 if { ![info exists design_margin] } {
     set design_margin 0
+}
+if { ![info exists hold_floor] } {
+    set hold_floor 0.0
 }
 
 # ------------------------------------------------------------------
@@ -67,7 +71,7 @@ if { ![info exists design_margin] } {
 # is repeated, at most three times, while the routed wires still miss.
 for { set round 0 } { $round < 3 } { incr round } {
     set setup_miss  [expr { [sta::worst_slack -max -corner slow] < 0.0 }]
-    set hold_miss   [expr { [sta::worst_slack -min -corner fast] < 0.0 }]
+    set hold_miss   [expr { [sta::worst_slack -min -corner fast] < $hold_floor }]
     set design_miss [expr { [sta::max_slew_violation_count] > 0 ||
                             [sta::max_capacitance_violation_count] > 0 ||
                             ($round == 0 && $design_margin > 0) }]
