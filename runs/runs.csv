@@ -33,3 +33,6 @@ release-1,phase_meter,sign-off (PASS),0.336,0.000,0.038,,0,293744,18960,0.562,re
 synth-units-1,axis,synthesis (units kept),0.07,,,,,502942,24481,,synth_units_1.rst
 synth-units-1,phase_meter,synthesis (units kept),0.01,,,,,4630762,12081,,synth_units_1.rst
 route-top-11,phase_meter,final (ECO),0.507,0.000,0.031,0,0,4848746,17307,0.561,route_top_11.rst
+signoff-axis-2,axis,sign-off (PASS),0.129,0.000,0.035,0,0,405589,27983,0.562,signoff_axis_2.rst
+signoff-top-5,phase_meter,sign-off (PASS),0.287,0.000,0.043,0,0,282959,17307,0.561,route_top_12.rst
+route-top-12,phase_meter,final (ECO),0.507,0.000,0.103,0,0,4850435,17552,0.561,route_top_12.rst

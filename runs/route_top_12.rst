@@ -1,0 +1,86 @@
+.. ------------------------------------------------------------------
+.. route_top_12.rst            Position outputs' hold across levels
+.. ------------------------------------------------------------------
+
+=============================================
+Run route-top-12: flat hold at position pins
+=============================================
+
+1 Result
+========
+
+Run signoff-top-5 judged route-top-11 and ended ``SIGNOFF PASS
+phase_meter: 30 passed``, with hold met by 0.043 ns at the fast corner.
+The project's flat timing across both levels, run on the netlists and
+corner extractions of signoff-axis-2 and signoff-top-5, then failed:
+
+::
+
+   func  fast  setup 0.8037  tns 0.0000  hold -0.0099
+   flat timing: miss func fast: hold_worst -0.0099 ns
+   FLAT TIMING FAIL
+
+Run route-top-12 repeats route-top-11 with a hold floor in the top's
+ECO. Flat timing passes on it, with hold met by 0.019 ns. Global
+routing still ends without overflow, and the partition is unchanged.
+
+2 Cause and fix
+===============
+
+All 24 failing endpoints were ``pos_data`` outputs, each 0.01 ns
+short. Their hold budget counts from the clock of a register inside
+``u_axis1``, chosen by the sign-off helper as the one nearest the mean
+arrival. The capture buffer's output registers in the top were clocked
+at 1.30 ns, and that register at 1.48 ns:
+
+::
+
+   1.30 ^ u_capture.queue_data[0][32]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+   1.50 v pos_data[32] (out)
+   1.48 ^ u_axis1/u_channel.u_detector.u_divider.stage_divisor[2][9]$_DFF_P_/CLK
+   0.05   clock uncertainty
+   -0.01  slack (VIOLATED)
+
+The top's own timing reads the partition through its timing view,
+which gives the partition's insertion as the tree's mean, so it placed
+that reference earlier and met hold. The flow and the top's sign-off
+run cannot see the difference, which only flat timing shows.
+
+The ECO of each level now repairs hold wherever the slack is under a
+floor of its own (``flow/common/eco.tcl``), and the top sets floor and
+margin to 0.08 ns (``flow/phase_meter/eco.tcl``). The partition's floor
+stays at 0, so its layout is rebuilt byte for byte. The ECO of
+route-top-12 ran one round, repaired hold and the slew margin, and
+rerouted 484 nets without overflow.
+
+3 Before and after
+==================
+
+The table below compares both layouts. Flat timing reads both
+netlists with the sign-off command's extraction of each level. For
+route-top-12 that extraction came from a partial sign-off run
+(parasitics, slack and electrical checks) on a scratch build equal to
+route-top-12; its whole sign-off is recorded in ``runs/runs.csv``.
+
+.. table:: Top before and after
+
+   ==========================================  ================  ================
+   Figure                                      route-top-11      route-top-12
+   ==========================================  ================  ================
+   hold after the ECO, flow, fast (ns)         +0.031            +0.103
+   hold, top sign-off timing, fast (ns)        +0.043            +0.090
+   setup, top sign-off timing, slow (ns)       +0.287            +0.287
+   flat hold, func, fast (ns)                  -0.010            +0.019
+   flat hold, func, slow (ns)                  +0.065            +0.042
+   flat setup, func, slow (ns)                 +0.128            +0.128
+   ECO nets rerouted                           20                484
+   overflow, end of stage and ECO              0, 0              0, 0
+   cells, final                                17,307            17,552
+   ==========================================  ================  ================
+
+4 Not checked here
+==================
+
+The margin left in flat hold is 19 ps. Flat timing is not run inside
+the flow, so a later change to the top's tree or to the partition can
+move it again without the flow seeing it.
