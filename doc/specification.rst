@@ -28,9 +28,9 @@ capture buffer that drains the position words over the position bus.
 
 The ports, registers, packets and position words are specified in the
 Libbycreek-PM interface document, which this specification does not
-repeat. Both levels pass sign-off from one build: the partition in run
-signoff-axis-1 on its final layout route-axis-4, and the top in run
-signoff-top-4 on its final layout route-top-10 (section 15). A
+repeat. Both levels pass sign-off under the release bars from one
+clean build, run release-1.0: the partition on its final layout
+route-axis-4 and the top on its final layout route-top-12 (section 15). A
 measured figure names the run that made it, as the runs are named in
 the run table of the repository. Figures that rest on the project's own
 views of the converter, or that time the partition through its timing
@@ -186,7 +186,7 @@ Without it the port is driven a full cycle after the last flip-flop of
 
 The chains of the final netlists are listed below, as the scan shift
 check counted them on the final layouts of route-axis-4 and
-route-top-10.
+route-top-12 in release-1.0.
 
 .. table:: Scan chains
 
@@ -319,7 +319,7 @@ is not empty adds the time its words take to drain.
 
 The testbench's workload run measured the figures below on the RTL,
 with strobes sent at 20 MHz and ``pos_ready`` held high. Sign-off
-recorded the same figures in runs signoff-axis-1 and signoff-top-4.
+recorded the same figures in run release-1.0.
 
 .. table:: Measured latency and strobe rate, workload run
 
@@ -416,9 +416,9 @@ tree and repair. The partition synthesized to 24,519 cells and
 window, and routed to 27,983 cells. No function was cut, and both cores
 were sized again from the measured routed areas. The frozen RTL
 synthesizes to 24,410 cells in the partition and 11,990 in the top's
-own logic (signoff-axis-1, signoff-top-4), about 110,000 in all with
-four partitions. The final layouts hold about 131,000 (route-axis-4,
-route-top-10), against the 81,000 that the plan estimated after scan,
+own logic (release-1.0), about 110,000 in all with four partitions.
+The final layouts hold about 129,000 (route-axis-4, route-top-12),
+against the 81,000 that the plan estimated after scan,
 clock tree and repair.
 
 The synthesized size is given unit by unit below, from run
@@ -466,8 +466,8 @@ partition core matches the area it needs to within 0.03%. The top core
 is 1.5998:1. The partition's die adds 4 sites and 1 row on every side.
 The top's die adds 9.60 um on the east and west and 7.56 um on the
 north and south, which hold the pins and the converter's supply pins.
-Both final layouts reach a utilization of 0.562, in route-axis-4 and
-route-top-10.
+The final layouts reach a utilization of 0.562 in route-axis-4 and
+0.561 in route-top-12.
 
 The plan's figures that changed are listed below with the reason for
 each change.
@@ -480,8 +480,8 @@ each change.
    partition standard cells        17,000, 0.34 mm2       27,983, 0.406 mm2              synthesis gave 24,519 cells at the smallest
                                                           (route-axis-4)                 accepted window
    partition core                  about 850 x 1,065 um   864.00 x 1,179.36 um           sized from route-axis-1's routed area
-   top standard cells              13,000, 0.26 mm2       18,960, 0.294 mm2              synthesis gave 11,990 (signoff-top-4), and
-                                                          (route-top-10)                 the clock tree, repair and ECO added the rest
+   top standard cells              13,000, 0.26 mm2       17,552, 0.285 mm2              synthesis gave 11,990 (release-1.0), and
+                                                          (route-top-12)                 the clock tree, repair and ECO added the rest
    top core                        about 3,520 x          3,719.04 x 2,324.70 um         larger partitions
                                    2,200 um
    rows between the SRAMs          none                   about 20 um between the        the timestamp buffer's read outputs
@@ -529,8 +529,9 @@ The four partitions stand in a row along the north edge, flush with the
 core's top, with 30.24 um channels that hold no cells. The row is
 3,562.08 um long and leaves 78 um of core at each end and a band of
 1,137.78 um in the south for the top logic and the macros. The placed
-origins in route-top-10 are listed below, in um from the die's origin.
-They have not moved since route-top-5.
+origins in route-top-12 are listed below, in um from the die's origin.
+The capture banks moved 40.32 um west in route-top-11, and the others
+have not moved since route-top-5.
 
 .. table:: Macro placement at the top
 
@@ -542,8 +543,8 @@ They have not moved since route-top-5.
    ``u_axis2``                   1,884.00   1,145.34   R0
    ``u_axis3``                   2,782.08   1,145.34   R0
    ``u_converter``               1,509.12   37.80      R0
-   ``u_capture_ram0`` macro      2,942.34   7.56       MX
-   ``u_capture_ram1`` macro      2,942.34   247.30     R0
+   ``u_capture_ram0`` macro      2,902.02   7.56       MX
+   ``u_capture_ram1`` macro      2,902.02   247.30     R0
    ============================  =========  =========  ===========
 
 The converter's centre is the core's centre (1,869.12 um). Its x is
@@ -557,10 +558,12 @@ both, and Metal2 stays open over the converter and across the north
 and south bands for its own nets. Each beat pin lies straight below
 its converter pin, and the beat nets are never buffered.
 
-The capture banks lie against the east edge, east of the ring, where
+The capture banks lie near the east edge, east of the ring, where
 1,470 um of width is free. The lower bank is mirrored and the two are
 120.96 um apart, so that both face the band of capture logic between
-them. Rows reach up to their 10 um halos, because their read outputs
+them. A channel of 40.32 um between the banks and the core's east edge
+holds no cells, and carries the read data from the band up to the
+position pins above the upper bank. Rows reach up to their 10 um halos, because their read outputs
 may drive only 60 fF. Elsewhere rows end 30.24 um from the converter
 and the partitions. The top pins lie by side as below.
 
@@ -850,17 +853,16 @@ paths inside the partitions.
 .. table:: Final layouts
 
    ================================  ========================  ==========================
-   Figure                            Partition, route-axis-4   Top, route-top-10
+   Figure                            Partition, route-axis-4   Top, route-top-12
    ================================  ========================  ==========================
    core                              864.00 x 1,179.36 um      3,719.04 x 2,324.70 um
-   cells                             27,983                    18,960
-   utilization                       0.562                     0.562
-   setup WNS, slow                   +0.247 ns                 +0.363 ns
+   cells                             27,983                    17,552
+   utilization                       0.562                     0.561
+   setup WNS, slow                   +0.247 ns                 +0.507 ns
    setup TNS, slow                   0.000 ns                  0.000 ns
-   hold, fast                        +0.048 ns                 +0.059 ns
+   hold, fast                        +0.048 ns                 +0.103 ns
    highest signal layer              Metal5                    TopMetal1
-   global routing overflow           none                      125 tracks on 91 edges,
-                                                               each with free tracks
+   global routing overflow           none                      none
    detailed routing violations       0                         0
    antenna violations after repair   0                         0
    slew and capacitance misses       0                         0
@@ -870,10 +872,15 @@ The top's ECO repairs slew and load with a 15% margin, because sign-off
 extracts the slow corner with about 12% more capacitance than the
 router. A rerouted net can come back longer than its estimate, so the
 ECO repeats its round, at most three times, while routed wires still
-miss. Route-top-10 took three rounds and ended with no slew or load
-miss. Detailed routing ends clean although global routing ends over
-the adjusted capacity, because every overflowed edge still has free
-tracks.
+miss. The top's ECO also pads hold to 0.08 ns, because flat timing
+across both levels reads the position outputs' hold about 0.07 ns worse
+than the top's own timing (run record of route-top-12). Route-top-12
+took one round and ended with no slew or load miss. Global routing of
+both levels ends without overflow after the route stage and after the
+ECO, which ``make check-route-overflow`` checks. The capture banks
+stand 40.32 um off the east edge to leave a routing channel, and the
+top holds back less of Metal2 and Metal3 than the partition (run record
+of route-top-11).
 
 The floorplan check passes on both final layouts. It holds them to the
 utilization, the 30.24 um channels, the centred converter with no other
@@ -891,17 +898,17 @@ own registers.
 .. table:: Clock trees
 
    ================================  ========================  ==========================
-   Figure                            Partition, route-axis-4   Top, route-top-10
+   Figure                            Partition, route-axis-4   Top, route-top-12
    ================================  ========================  ==========================
    bounds of the tree builder        skew 0.15 ns              skew 0.08 ns,
                                                                leaf slew 60 ps
    sinks                             2,653                     2,256
-   insertion delay, tree builder     1.72 to 1.82 ns           1.95 (partition pins) to
-                                                               3.67 ns
-   mean clock arrival, slow          1.75 ns                   3.70 ns
-   skew between registers            91 ps                     332 ps
-   port register skew, slow          33 ps                     158 ps
-   clock slew, typical               52 ps                     40 ps
+   insertion delay, tree builder     1.72 to 1.82 ns           1.51 (partition pins) to
+                                                               3.24 ns
+   mean clock arrival, slow          1.75 ns                   3.18 ns
+   skew between registers            91 ps                     327 ps
+   port register skew, slow          35 ps                     163 ps
+   clock slew, typical               52 ps                     41 ps
    ================================  ========================  ==========================
 
 The skew between the top's registers and the partitions' port
@@ -910,32 +917,34 @@ registers, which neither run judges, is given in section 15.4.
 15.3 Sign-off
 -------------
 
-Both levels pass sign-off on the frozen RTL. Run signoff-axis-1 judged
-route-axis-4 and ended ``SIGNOFF PASS axis: 28 passed``. Run
-signoff-top-4 judged route-top-10 and ended ``SIGNOFF PASS
-phase_meter: 30 passed``. The top's run takes each partition as judged
+Both levels pass sign-off on the frozen RTL under the command's
+release bars. Run release-1.0, a clean build of the release commit,
+judged route-axis-4 and route-top-12 and ended ``SIGNOFF PASS axis: 30
+passed`` and ``SIGNOFF PASS phase_meter: 31 passed``. The top's run takes each partition as judged
 by the partition's own passing report, so DRC and LVS treat the
 partition as a black box there. The main figures are listed below.
 
 .. table:: Sign-off figures
 
    ====================================  ==================  ==================
-   Figure                                signoff-axis-1      signoff-top-4
+   Figure                                axis, release-1.0   top, release-1.0
    ====================================  ==================  ==================
-   setup slack, func, slow               +0.129 ns           +0.336 ns
-   hold slack, func, fast                +0.035 ns           +0.038 ns
-   hold slack, func, slow                +0.185 ns           +0.172 ns
-   setup slack, shift, slow              +24.974 ns          +0.505 ns
-   utilization                           56.20%              56.21%
+   setup slack, func, slow               +0.129 ns           +0.287 ns
+   hold slack, func, fast                +0.035 ns           +0.090 ns
+   hold slack, func, slow                +0.185 ns           +0.309 ns
+   setup slack, shift, slow              +24.974 ns          +0.507 ns
+   utilization                           56.20%              56.10%
+   die area                              1,030,057 um2       8,746,809 um2
+   die aspect                                                1.5977
    synthesized cells                     24,410              11,990
-   power, workload, typical corner       24.48 mW            181.5 mW
+   power, workload, typical corner       24.48 mW            182.3 mW
    static drop, VDD                      0.39 mV (0.033%)    1.20 mV (0.100%)
    static drop, VSS                      0.32 mV (0.027%)    8.69 mV (0.724%)
    static drop, VDDA                                         0.52 mV (0.043%)
    DRC markers, router violations        0, 0                0, 0
    antenna, slew, capacitance misses     0, 0, 0             0, 0, 0
-   lines and branches covered            99.5%, 98.3%        99.1%, 97.9%
-   mutants caught, all and control       93%, 90%            90%, 95%
+   lines and branches covered            99.5%, 98.7%        99.1%, 98.1%
+   mutants caught, all and control       93%, 100%           90%, 95%
    ====================================  ==================  ==================
 
 The top's power counts each partition with the 24.48 mW of its own run
@@ -964,9 +973,9 @@ The sign-off runs leave the items below unjudged:
 -----------------------------
 
 The project's own checks cover what the sign-off command does not judge
-across the levels. They ran on the final layouts of route-axis-4 and
-route-top-10, reading the netlists and the corner extractions of runs
-signoff-axis-1 and signoff-top-4, and all pass. The checks, their make
+across the levels. They ran in release-1.0 on the final layouts of
+route-axis-4 and route-top-12, reading the netlists and the corner
+extractions of that run's sign-off of each level, and all pass. The checks, their make
 targets and their bad inputs are listed in the Libbycreek-PM testbench
 document, section 5.5. Their results are listed below.
 
@@ -976,8 +985,8 @@ document, section 5.5. Their results are listed below.
    Check                   Result   Figures
    ======================  =======  ======================================================
    flat timing             pass     every net annotated, both modes and corners (below)
-   skew across the levels  pass     0.140 to 0.152 ns at the slow corner and 0.075 to
-                                    0.086 ns at the fast corner, over the four partitions
+   skew across the levels  pass     0.135 to 0.195 ns at the slow corner and 0.050 to
+                                    0.058 ns at the fast corner, over the four partitions
    scan shift              pass     all 2,650 partition flip-flops and 2,237 top
                                     flip-flops on the chains of section 5, two loads with
                                     a capture cycle between them
@@ -985,6 +994,8 @@ document, section 5.5. Their results are listed below.
                                     with no unknown control output after reset
    analog rail drop        pass     0.494 mV (0.041%) on VDDA
    digital rail drops      pass     VDD 0.133% and VSS 0.751%, summed over both levels
+   global-route overflow   pass     none at either level, after the route stage and the
+                                    ECO
    ======================  =======  ======================================================
 
 Flat timing read both levels together with sign-off's extraction at
@@ -998,29 +1009,31 @@ below in ns.
    Mode   Corner  Setup    Hold     Converter   Converter   Boundary    Boundary
                                     setup       hold        setup       hold
    =====  ======  =======  =======  ==========  ==========  ==========  ==========
-   func   slow    +0.128   +0.167   +3.963      +0.621      +0.358      +0.873
-   func   fast    +0.802   +0.035   +4.426      +0.599      +2.616      +0.301
-   shift  slow    +0.505   +0.167   +36.463     +0.621      +11.826     +0.873
-   shift  fast    +0.802   +0.035   +36.926     +0.599      +16.927     +0.301
+   func   slow    +0.128   +0.042   +4.088      +0.631      +0.625      +0.762
+   func   fast    +0.804   +0.019   +4.474      +0.618      +2.496      +0.283
+   shift  slow    +0.507   +0.042   +36.588     +0.631      +12.078     +0.762
+   shift  fast    +0.804   +0.019   +36.974     +0.618      +17.022     +0.283
    =====  ======  =======  =======  ==========  ==========  ==========  ==========
 
 The worst flat setup path is the partition's own timestamp buffer read
-(``u_axis1/u_timestamp_ram``), as in the partition's sign-off. Paths
-across the partition boundary meet with 0.358 ns at the slow corner,
+(``u_axis3/u_timestamp_ram``), as in the partition's sign-off. Paths
+across the partition boundary meet with 0.625 ns at the slow corner,
 so the partition's port delays of section 14.4 hold in the flat design.
+The worst flat hold paths are the position outputs, whose budget counts
+from a partition register's clock, and the top's ECO pads them for it.
 In mode ``shift`` the reset tree from ``rst_n`` into the partitions
-takes 7.95 ns against its 20 ns bound, and the wire from ``strobe`` to
+takes 7.70 ns against its 20 ns bound, and the wire from ``strobe`` to
 the synchronizer's first stage takes 0.16 ns against its 1.0 ns bound.
 
 The skew report pairs every top register on a partition path with the
 port registers that it feeds or that feed it, and takes the widest
 pair. Its limit is the larger of 2% of the period and the 0.30 ns of
 section 14.4. At the slow corner the top registers on partition paths
-lie at 3.64 to 3.86 ns and the port registers at 3.67 to 3.79 ns.
+lie at 3.14 to 3.34 ns and the port registers at 3.21 to 3.34 ns.
 
 The digital drops are the sums of the two sign-off runs' figures for
 each rail, held against 3% a rail. The analog figure is the project's
-own model of the VDDA straps on route-top-10, and sign-off's figure for
+own model of the VDDA straps on route-top-12, and sign-off's figure for
 the same rail is given in section 15.3.
 
 15.5 Not run or not checked
@@ -1032,5 +1045,6 @@ The items below were not run or are not judged on the final layouts:
   The netlists are simulated only in two states, by sign-off.
 * The scan shift check shifts and captures through the chains but does
   not judge the captured values.
-* The global routing overflow of the top (125 tracks) was not reduced,
-  and only the clean detailed routing shows that it does no harm.
+* Flat hold is met by 19 ps. Flat timing is an own check after
+  sign-off, not part of the flow, so a change to the top's tree can
+  move it unseen until then.

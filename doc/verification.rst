@@ -511,15 +511,25 @@ scan mode. The results are given below.
 
 .. table:: Mutant check
 
-   =========  ==============  =============  ===========  ==========  =====  =====
-   Level      Run             Draw           Caught       Equivalent  Set    Bar
-                                                                      aside
-   =========  ==============  =============  ===========  ==========  =====  =====
-   partition  signoff-axis-1  all modules    28/30 (93%)  6           0      85%
-   partition  signoff-axis-1  control logic  18/20 (90%)  6           1      70%
-   top        signoff-top-4   all modules    27/30 (90%)  1           1      85%
-   top        signoff-top-4   control logic  19/20 (95%)  2           1      70%
-   =========  ==============  =============  ===========  ==========  =====  =====
+   =========  ==============  =============  ============  ==========  =====  =====
+   Level      Run             Draw           Caught        Equivalent  Set    Bar
+                                                                       aside
+   =========  ==============  =============  ============  ==========  =====  =====
+   partition  signoff-axis-1  all modules    28/30 (93%)   6           0      85%
+   partition  signoff-axis-1  control logic  18/20 (90%)   6           1      70%
+   partition  release-1.0     all modules    28/30 (93%)   5           0      85%
+   partition  release-1.0     control logic  20/20 (100%)  6           1      70%
+   top        signoff-top-4   all modules    27/30 (90%)   1           1      85%
+   top        signoff-top-4   control logic  19/20 (95%)   2           1      70%
+   top        release-1.0     all modules    27/30 (90%)   1           1      85%
+   top        release-1.0     control logic  19/20 (95%)   2           1      70%
+   =========  ==============  =============  ============  ==========  =====  =====
+
+Release-1.0 ran the bench with the cases added for the survivors of
+signoff-axis-1 and signoff-top-4, which the rest of this section
+describes. Its draws are the same as those of the earlier runs, and
+its survivors are the two shown equivalent in the partition's tables
+below and the four of the top's table.
 
 The partition is tested where it stands, so its draw is judged by the
 top-level bench through all four ``axis`` instances. Before the exact
@@ -639,12 +649,17 @@ a bar of 90% for lines and for branches.
    Level      Run             Lines                    Branches
    =========  ==============  =======================  =====================
    partition  signoff-axis-1  589 of 592 (99.5%)       233 of 237 (98.3%)
+   partition  release-1.0     589 of 592 (99.5%)       234 of 237 (98.7%)
    top        signoff-top-4   1,045 of 1,054 (99.1%)   467 of 477 (97.9%)
+   top        release-1.0     1,045 of 1,054 (99.1%)   468 of 477 (98.1%)
    =========  ==============  =======================  =====================
 
-The points not reached at the top are listed below. The partition's
-are the four of them that lie in ``axis.sv``, ``axis_registers.sv``,
-``period_accumulator.sv`` and ``timestamp_ram.sv``.
+The points that release-1.0 did not reach at the top are listed below.
+The partition's lie in ``axis.sv``, ``axis_registers.sv`` and
+``period_accumulator.sv``, where its own run also counts line 156, the
+body of the branch at line 155. The same-entry
+bypass of ``timestamp_ram.sv``, which signoff-top-4 did not reach, is
+now reached by the timed reads of ``workload``.
 
 .. table:: Points not reached
 
@@ -664,8 +679,6 @@ are the four of them that lie in ``axis.sv``, ``axis_registers.sv``,
    saturated rate                        reference above the sample rate.
    ``timebase.sv:22``, carry into the    It needs 2^24 cycles (125.8 ms). It was checked in a separate run
    high half                             of 50 million cycles.
-   ``timestamp_ram.sv:109``, same-entry  No run reads a timestamp entry in the cycle of its write.
-   bypass
    ====================================  ==================================================================
 
 5.5 Project checks
