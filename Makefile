@@ -94,8 +94,14 @@ PLACE_STAMP_phase_meter := $(call stamp,place-phase_meter,$(FLOW_COMMON) flow/ph
                       views/beat_converter.lef views/beat_converter_slow.lib views/beat_converter_fast.lib)
 
 CTS_STAMP   := $(call stamp,cts,flow/common/clock_tree.tcl)
-ROUTE_STAMP := $(call stamp,route,flow/common/fastroute.tcl flow/phase_meter/antenna.tcl)
-FINAL_STAMP := $(call stamp,final,flow/common/eco.tcl flow/axis/eco.tcl flow/phase_meter/eco.tcl)
+# Global routing and the ECO have a stamp for each level, so that an
+# edit of the top's scripts leaves the partition's GDS, which its own
+# sign-off judged, as it is.
+ROUTE_STAMP_axis        := $(call stamp,route-axis,flow/common/fastroute.tcl)
+ROUTE_STAMP_phase_meter := $(call stamp,route-phase_meter,flow/phase_meter/antenna.tcl)
+FINAL_STAMP_axis        := $(call stamp,final-axis,flow/common/eco.tcl flow/axis/eco.tcl)
+FINAL_STAMP_phase_meter := $(call stamp,final-phase_meter,flow/common/eco.tcl flow/phase_meter/eco.tcl \
+                             flow/phase_meter/antenna.tcl)
 VIEWS_STAMP := $(call stamp,views,flow/common/abstract.tcl constraints/axis.func.sdc \
                  constraints/phase_meter.func.sdc)
 CONVERTER_STAMP := $(call stamp,converter,views/make_converter_gds.py views/beat_converter.lef)
@@ -156,7 +162,10 @@ $(BUILD)/%/cts.done: $(BUILD)/%/place.done $(CTS_STAMP)
 	$(call stage_report,$*,4_cts,$(call results,$*)/4_cts.sdc)
 	touch $@
 
-$(BUILD)/%/grt.done: $(BUILD)/%/cts.done $(ROUTE_STAMP)
+$(BUILD)/axis/grt.done: $(ROUTE_STAMP_axis)
+$(BUILD)/phase_meter/grt.done: $(ROUTE_STAMP_phase_meter)
+
+$(BUILD)/%/grt.done: $(BUILD)/%/cts.done
 	$(call layout,$*,do-grt,$(LAYOUT_VARIABLES),$(BUILD)/$*/grt_make.log)
 	$(call stage_report,$*,5_1_grt,$(call results,$*)/5_1_grt.sdc)
 	touch $@
@@ -170,7 +179,10 @@ $(BUILD)/%/route.done: $(BUILD)/%/grt.done
 # The ECO reads the routed base run and writes the first stage of the
 # final report in a variant of its own; its result is what sign-off
 # reads, at fixed paths under final/.
-$(BUILD)/%/final.done: $(BUILD)/%/route.done $(FINAL_STAMP)
+$(BUILD)/axis/final.done: $(FINAL_STAMP_axis)
+$(BUILD)/phase_meter/final.done: $(FINAL_STAMP_phase_meter)
+
+$(BUILD)/%/final.done: $(BUILD)/%/route.done
 	rm -f $(call results,$*,eco)/6_1_fill.odb
 	$(call layout,$*,run,$(LAYOUT_VARIABLES) FLOW_VARIANT=eco RUN_SCRIPT=flow/$*/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=../base/5_route,$(BUILD)/$*/eco_make.log)
