@@ -22,15 +22,23 @@ chip sees it through the views of section 2. Ports, registers and
 position words are specified in the Libbycreek-PM interface document.
 
 Every figure below names the run that made it, as the runs are named
-in the run table of the repository. Run release-1 is a clean build of
-both levels that passed sign-off, and its layouts equal those of
-route-axis-4 and route-top-10. Figures marked *hand-off check* were
-measured on the final layouts in the build folder at commit 96032fe,
-by ``make views`` (section 2.2) and by reports of the timer with the
-project's SDC. Their router slacks equal those of route-axis-4 and
-route-top-10 (+0.247 ns and +0.363 ns setup, +0.048 ns and +0.059 ns
-hold). They use the router's extraction, not sign-off's, which has
-about 12% more capacitance at the slow corner.
+in the run table of the repository. The block's layouts are those of
+route-axis-4 (the partition) and route-top-12 (the top), and both
+levels were signed off under the release bars in run release-1.0, a
+clean build of the release commit. Figures marked
+*hand-off check of route-top-12* were measured on the final layouts of
+route-top-12 and route-axis-4, by ``make views`` (section 2.2) and by
+reports of the timer with the project's SDC. They use the router's
+extraction, not sign-off's, which has about 12% more capacitance at
+the slow corner.
+
+The setup slacks of the hand-off check equal those of route-axis-4 and
+route-top-12 (+0.247 ns and +0.507 ns), and so does the partition's
+hold slack (+0.048 ns). The top's worst hold slack under the project's
+SDC is +0.028 ns, at the ``pos_data`` outputs at the fast corner, and
++0.144 ns at the slow corner. The flow reports +0.103 ns for
+route-top-12 with its own SDC, against which its ECO pads hold to
+0.08 ns.
 
 2 Hand-off views
 ================
@@ -78,9 +86,15 @@ at the ports is given only by the shift SDC with the netlist and SPEF.
 arc, because the block's constraints void their hold checks.
 
 The netlist leaves out the physical cells: fill cells and the antenna
-diodes that the router inserted (2,395 at the top and 16 in each
-partition, hand-off check). The GDS and the SPEF hold the diodes, so a
-timer warns on each diode pin in the SPEF and leaves its load out.
+diodes that the router inserted (1,180 at the top and 16 in each
+partition, hand-off check of route-top-12). The GDS and the SPEF hold
+the diodes, so a timer warns on each diode pin in the SPEF and leaves
+its load out.
+
+The views that release-1.0 built are listed in its run record with
+their sizes and SHA-256 sums, so that a rebuild can be compared with
+them. The GDS files carry their write dates, so they are compared by
+``scripts/gds_digest.py``, which leaves the dates out.
 
 2.2 Read-back
 -------------
@@ -106,23 +120,28 @@ that integration would use. The checks are listed below.
                                                    SDC on the final database within 1 ps
    ======================  ======================  ===============================================================
 
-The hand-off check passed every item. Its results for the block are
-given below.
+The hand-off check of route-top-12 passed every item. Its results for
+the block are given below.
 
-.. table:: Read-back results of the block, hand-off check
+.. table:: Read-back results of the block, hand-off check of route-top-12
 
    ==============================  ============================================================
    View                            Result
    ==============================  ============================================================
-   ``phase_meter.gds``             407 cells, 54 masters of the netlist drawn, 8 empty cells,
+   ``phase_meter.gds``             407 cells, 55 masters of the netlist drawn, 8 empty cells,
                                    each empty in the PDK's SRAM layout, extent 3,738.24 x
                                    2,339.82 um
    ``phase_meter.lef`` and         160 signal pins, supplies VDD, VDDA and VSS, three
    ``phase_meter_*.lib``           instances linked and timed at every corner
-   ``phase_meter.func.sdc``        setup +0.3630 ns slow, +0.8015 ns fast, hold +0.1119 ns
-                                   slow, +0.0586 ns fast, equal to the project's SDC
-   ``phase_meter.shift.sdc``       setup +0.5059 ns slow, hold +0.0586 ns fast, equal
+   ``phase_meter.func.sdc``        setup +0.5069 ns slow, +0.8027 ns fast, hold +0.1445 ns
+                                   slow, +0.0277 ns fast, equal to the project's SDC
+   ``phase_meter.shift.sdc``       setup +0.5069 ns slow, hold +0.1446 ns slow and
+                                   +0.0277 ns fast, equal
    ==============================  ============================================================
+
+The worst setup check of both modes is the 1.0 ns bound from
+``strobe`` to its synchronizer (section 8), so the two files give the
+same setup slack at the slow corner.
 
 ``make check-views-bad`` shows the read-back failing on damaged copies
 of good views: the GDS with the converter stub emptied, the slow
@@ -143,14 +162,28 @@ pin of the register nearest the mean arrival at both corners
 arrivals and the slacks that the read-back compares.
 
 The reference pin of the block is
-``u_capture.hold_data[0][14]$_DFFE_PP_/CLK`` (hand-off check). Read
-the SDC with the block's netlist, its SPEF and a propagated clock. An
-OpenSTA 3.1.0 session without access to the sign-off command's files
-read the block's func SDC with ``phase_meter.v`` and
-``phase_meter.spef`` alone and gave setup +0.364 ns and hold
-+0.040 ns. The layout tool's timer gives +0.363 ns and +0.059 ns on
-the same files. The 18 ps of hold between the two timers was not
-traced.
+``u_capture.hold_data[3][16]$_DFFE_PP_/CLK`` (hand-off check of
+route-top-12). Read the SDC with the block's netlist, its SPEF and a
+propagated clock. An OpenSTA 3.1.0 session without access to the
+sign-off command's files read the block's func SDC with
+``phase_meter.v`` and ``phase_meter.spef`` alone. The slacks of the
+two timers are compared below.
+
+.. table:: Func SDC of the block in two timers, hand-off check of route-top-12
+
+   ==================  ===========  ==========  ==========
+   Timer               Setup slow   Hold slow   Hold fast
+   ==================  ===========  ==========  ==========
+   OpenSTA 3.1.0       +0.507 ns    +0.239 ns   +0.090 ns
+   layout tool         +0.507 ns    +0.144 ns   +0.028 ns
+   ==================  ===========  ==========  ==========
+
+OpenSTA puts the worst hold at the data inputs of the capture SRAMs,
+and it gives the ``pos_data`` outputs +0.114 ns at the fast corner,
+where the layout tool gives them +0.028 ns. At that corner it takes
+the clock at the reference pin about 0.17 ns earlier in the hold
+check. The hold difference of up to 95 ps between the two timers was
+not traced.
 
 3 Outline, pins and routing
 ===========================
@@ -160,7 +193,7 @@ traced.
 
 The block is 3,738.24 x 2,339.82 um (8.747 mm2) with its origin at the
 south-west corner, and its core lies 9.60 um inside the east and west
-edges and 7.56 um inside the north and south edges (route-top-10). It
+edges and 7.56 um inside the north and south edges (route-top-12). It
 is placed in its own orientation only (R0), because the converter's
 pins and the partitions' order are fixed against its edges.
 
@@ -168,26 +201,28 @@ pins and the partitions' order are fixed against its edges.
 --------
 
 All 160 signal pins lie on three edges, as listed below (abstract of
-the hand-off check, the same sides as route-top-10).
+the hand-off check of route-top-12). The layout tool places the pins
+inside a fixed range of each edge, so the east and west pins no longer
+lie where they lay in route-top-10.
 
 .. table:: Signal pins by side
 
    ======  ==================================================  =====  =======  ===========================
    Side    Ports                                               Pins   Layer    y or x (um)
    ======  ==================================================  =====  =======  ===========================
-   east    ``pos_``                                            67     Metal3   y = 408.66 to 576.66
-   east    ``cfg_``, ``rsp_``                                  70     Metal3   y = 1,000.86 to 1,101.66
-   west    ``scan_en``, ``test_mode``, ``scan_in``,            10     Metal3   y = 389.34 to 1,147.02
+   east    ``pos_``                                            67     Metal3   y = 391.86 to 572.46
+   east    ``cfg_``, ``rsp_``                                  70     Metal3   y = 996.66 to 1,100.82
+   west    ``scan_en``, ``test_mode``, ``scan_in``,            10     Metal3   y = 385.98 to 1,147.02
            ``scan_out``
    west    ``strobe``                                          1      Metal3   y = 1,085.28
    south   ``rst_n``, ``clk``                                  2      Metal2   x = 1,447.20 and 1,448.16
    south   ``beat_p``, ``beat_n``                              10     Metal2   x = 1,819.68 to 1,918.56
    ======  ==================================================  =====  =======  ===========================
 
-The ``clk`` pin is an input of 34.1 fF at the slow corner and 36.9 fF
-at the fast corner (hand-off Liberty). ``beat_p`` and ``beat_n`` are
-analog and connect straight to the converter's pins above them. They
-must never be buffered, and they carry no timing.
+The ``clk`` pin is an input of 36.7 fF at the slow corner and 39.5 fF
+at the fast corner (hand-off Liberty of route-top-12). ``beat_p`` and
+``beat_n`` are analog and connect straight to the converter's pins
+above them. They must never be buffered, and they carry no timing.
 
 3.3 Routing over the block
 --------------------------
@@ -200,7 +235,7 @@ at the pins of its edges.
 
 The converter lies inside the outline at x = 1,509.12 um, y = 37.80 um
 with its assumed 720 x 360 um outline, and its 30 um keep-out ring spans
-x = 1,479.12 to 2,259.12 um and y = 7.56 to 427.80 um (route-top-10). No
+x = 1,479.12 to 2,259.12 um and y = 7.56 to 427.80 um (route-top-12). No
 cell and no signal wire but the converter's own nets may lie over the
 macro or the ring. This rule holds at the chip level too. The
 obstruction keeps the chip's wires off the outline, and below the
@@ -214,8 +249,8 @@ should approach the edge between x = 1,479.12 and 2,259.12 um.
 -------------------
 
 The chip's grid must join the block's grid at the pins listed below
-(abstract of the hand-off check). All positions are in um from the
-block's origin.
+(abstract of the hand-off check of route-top-12). All positions are in
+um from the block's origin.
 
 .. table:: Supply pins
 
@@ -251,12 +286,12 @@ VDDA pins of each block (22.5 mA a pin), 135 mA for three blocks.
 ---------------
 
 The limits of the table below hold from the chip's supply to every
-cell of the block. The block's own drop was taken at the workload's
-power of 181.5 mW (typical corner, of which 54.0 mW is the converter on
-VDDA) with ideal supplies at its pins, the top's in signoff-top-4 and
-the partition's in signoff-axis-1, and the partition's drop adds to the
-top's. What is left of each limit may be
-spent by the chip between its supply and the block's pins.
+cell of the block. The block's own drop was taken with ideal supplies
+at its pins, in each level's sign-off run of release-1.0, and the
+partition's drop adds to the top's. The workload's power is 182.3 mW
+at the typical corner, of which 54.0 mW is the converter on VDDA
+(release-1.0). What is left of each limit may
+be spent by the chip between its supply and the block's pins.
 
 .. table:: Static drop by rail
 
@@ -268,10 +303,10 @@ spent by the chip between its supply and the block's pins.
    VDDA    2% at 45 mA (24.0 mV)  0.043%                  0.043% (0.52 mV)    1.957% (23.5 mV)
    ======  =====================  ==========  ==========  ==================  ====================
 
-The same drops passed the own rail checks of release-1. The VDDA path
-from the chip's source to the two pins of a block may therefore have at
-most 23.5 mV / 45 mA = 0.52 ohm. The digital rails carry about
-127.5 mW / 1.2 V = 106 mA for each block at the workload.
+The own rail checks passed in release-1.0, with 0.494 mV (0.041%) on
+the VDDA straps by the project's model. The VDDA path from the chip's source to the two pins of a
+block may have at most 23.5 mV / 45 mA = 0.52 ohm. The digital rails
+carry about 128.3 mW / 1.2 V = 107 mA for each block at the workload.
 
 5 Clock
 =======
@@ -286,21 +321,23 @@ the four partitions. The delays from the pin are listed below.
 
 .. table:: Clock insertion from the ``clk`` pin
 
-   ======================================  ================  ================  ===========================
+   ======================================  ================  ================  ======================================
    Sinks                                   Slow              Fast              Run
-   ======================================  ================  ================  ===========================
-   mean of the top's own registers         3.70 ns           1.67 ns           release-1, clock report
-   the top's own registers, range          3.47 to 3.70 ns   1.55 to 1.62 ns   hand-off check
-   partitions' port registers              3.67 to 3.79 ns                     route-top-10
-   converter clock pin (sampling edge)     3.57 ns           1.59 ns           route-top-10, flat timing
-   reference pin of the hand-off SDC       3.553 ns          1.579 ns          hand-off check, mean
-   ======================================  ================  ================  ===========================
+   ======================================  ================  ================  ======================================
+   mean of the top's own registers         3.18 ns           1.40 ns           release-1.0
+   the top's own registers, range          2.96 to 3.23 ns   1.30 to 1.40 ns   hand-off check of route-top-12
+   partitions' port registers              3.11 to 3.23 ns   1.32 to 1.37 ns   hand-off check of route-top-12
+   converter clock pin (sampling edge)     3.19 ns           1.38 ns           hand-off check of route-top-12
+   reference pin of the hand-off SDC       3.070 ns          1.341 ns          hand-off check of route-top-12, mean
+   ======================================  ================  ================  ======================================
 
-The first and the last rows differ by the extraction. Sign-off's
-extraction gives the mean of 3.70 ns (also signoff-top-4), and the
-router's gives 3.553 ns. The skew across the levels is 0.140 to
-0.152 ns at the slow corner and 0.075 to 0.086 ns at the fast corner
-(release-1).
+The arrival at a partition's port registers is the top's arrival at
+the partition's ``clk`` pin plus the partition's own arrival at the
+registers on its ports. The first and the last rows differ by the
+extraction. Sign-off's extraction gives the mean of 3.18 ns, and the
+router's gives 3.070 ns. The skew across the levels was 0.135 to
+0.195 ns at the slow corner and 0.050 to 0.058 ns at the fast corner
+in release-1.0, against the limit of 0.30 ns.
 
 5.2 The chip's tree
 -------------------
@@ -311,16 +348,16 @@ block's registers, which lies about half a period after the edge at the
 synchronous ports must therefore be clocked together with the block's
 registers, not with its ``clk`` pin. The chip's tree must bring the
 edge to the ``clk`` pin earlier than to those registers by the block's
-insertion, 3.70 ns at the slow corner and 1.67 ns at the fast corner.
+insertion, 3.18 ns at the slow corner and 1.40 ns at the fast corner.
 
 Any difference between the chip's interface registers and the block's
 mean arrival comes out of the budgets in full, from setup on one side
 of the port and from hold on the other. A tree that treats the ``clk``
-pin as an ordinary sink would clock the chip's registers about 3.7 ns
+pin as an ordinary sink would clock the chip's registers about 3.2 ns
 early, which is more than the 3.0 ns budgets themselves. The Liberty
 models carry the insertion in their arcs, so a chip timer that uses
 them shows such an error in its slack. The insertion at the fast corner
-is 45% of that at the slow corner, so a chip tree built from other
+is 44% of that at the slow corner, so a chip tree built from other
 cells must be checked at both corners with the models of each.
 
 The converter samples at its own clock pin, and every instant that the
@@ -349,14 +386,14 @@ the three must share the signals below.
 
 The block holds its own wire from the ``strobe`` pin to the
 synchronizer's first stage under 1.0 ns, because that delay adds to the
-error of every strobe instant, and it takes 0.16 ns (route-top-10). The
-chip's strobe net adds to that error in the same way. A strobe edge
-that falls within the spread of the clock and strobe arrivals at the
-three blocks is taken by one block an edge later than by another, and
-their instants then differ by one cycle (256 units, 7.5 ns). For
-strobes that are random against the clock, a spread of s puts
-s / 7.5 ns of them one cycle apart. Each
-word stays within the synchronizer's half cycle of its own strobe.
+error of every strobe instant, and it takes 0.16 ns (hand-off check of
+route-top-12). The chip's strobe net adds to that error in the same
+way. A strobe edge that falls within the spread of the clock and strobe
+arrivals at the three blocks is taken by one block an edge later than
+by another, and their instants then differ by one cycle (256 units,
+7.5 ns). For strobes that are random against the clock, a spread of s
+puts s / 7.5 ns of them one cycle apart. Each word stays within the
+synchronizer's half cycle of its own strobe.
 
 The release of ``rst_n`` must be launched by a register of the chip on
 ``clk``, clocked with the block's registers as in section 5.2, and
@@ -364,10 +401,10 @@ reach the three ``rst_n`` pins in the same cycle. The block's Liberty
 times that release as a setup arc against ``clk``. It holds no removal
 arc, so the chip's launch register and wire must make up that side
 themselves. Inside the block the pin reaches the reset synchronizer in
-1.01 ns at the slow corner and 0.43 ns at the fast corner (hand-off
-check). Strobes must start no sooner than 4 cycles after the release,
-so that the first strobe is taken by all three blocks and their
-sequence numbers agree.
+0.97 ns at the slow corner and 0.41 ns at the fast corner (hand-off
+check of route-top-12). Strobes must start no sooner than 4 cycles
+after the release, so that the first strobe is taken by all three
+blocks and their sequence numbers agree.
 
 7 Reset and start-up
 ====================
@@ -465,22 +502,23 @@ delays at other slews and loads.
    ===============================================  =====  ==============  ===============
 
 The block meets its inside share with the slacks below (hand-off
-check, func mode, setup at the slow and hold at the fast corner).
+check of route-top-12, func mode, setup at the slow and hold at the
+fast corner).
 
 .. table:: Slack inside the block at the port budgets
 
    ====================================  ==========  =========
    Ports                                 Setup (ns)  Hold (ns)
    ====================================  ==========  =========
-   ``cfg_valid``, ``cfg_data``,          +1.342      +0.074
+   ``cfg_valid``, ``cfg_data``,          +1.238      +0.232
    ``cfg_last``
-   ``rsp_ready``                         +1.188      +0.208
-   ``pos_ready``                         +0.819      +0.198
-   ``scan_in``                           +2.605      +0.179
-   ``cfg_ready``                         +2.623      +0.302
-   ``rsp_`` outputs                      +1.965      +0.236
-   ``pos_`` outputs                      +1.795      +0.185
-   ``scan_out``                          +0.848      +0.670
+   ``rsp_ready``                         +1.246      +0.247
+   ``pos_ready``                         +0.934      +0.175
+   ``scan_in``                           +2.371      +0.288
+   ``cfg_ready``                         +2.559      +0.342
+   ``rsp_`` outputs                      +1.768      +0.293
+   ``pos_`` outputs                      +2.274      +0.028
+   ``scan_out``                          +1.282      +0.708
    ====================================  ==========  =========
 
 ``strobe`` and ``rst_n`` are asynchronous and have no budget. The chip
@@ -496,9 +534,12 @@ synchronizer is bounded to 1.0 ns in both modes, and ``rst_n`` to
 Scan replaces every flip-flop of the block. The block has four chains,
 and chain k runs from ``scan_in[k]`` through the top's own segment,
 then through chain k of ``u_axis0`` to ``u_axis3`` in turn, to
-``scan_out[k]``. The lengths below were counted by the scan shift
-check on route-axis-4 and route-top-10, and release-1 shifted every
-chain again.
+``scan_out[k]``. The partition's lengths were counted by the scan
+shift check on route-axis-4. The top's segments were counted again on
+the hand-off netlist of route-top-12, which stitches the same chains
+in the same order. The scan shift check shifted every chain in
+release-1.0, where the four chains held 3,207, 3,211, 3,207 and 3,212
+flip-flops.
 
 .. table:: Scan chains
 
@@ -541,9 +582,10 @@ whole block shifts in the same cycle.
 ===================
 
 The GDS holds fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) in
-the free sites of the rows, 5,111 and 931,992 at the top and 6,814 and
-113,244 in each partition (hand-off check). It holds no decap cells and
-no metal fill, and density was not checked at either level (release-1).
+the free sites of the rows, 5,087 and 931,445 at the top and 6,814 and
+113,244 in each partition (hand-off check of route-top-12). It holds no
+decap cells and no metal fill, and density was not checked at either
+level (release-1.0).
 The converter stub holds its pins alone and fails the PDK's density
 rules on its own (Beat converter data sheet, section 7).
 
@@ -565,19 +607,19 @@ only. The figures below rest on these views and are estimates.
 
 .. table:: Figures that rest on the converter's views
 
-   ===============================================  ====================  =============
+   ===============================================  ====================  ==============================
    Figure                                           Value                 Run
-   ===============================================  ====================  =============
-   block outline and floorplan                      3,738.24 x            route-top-10
+   ===============================================  ====================  ==============================
+   block outline and floorplan                      3,738.24 x            route-top-12
                                                     2,339.82 um
-   converter capture setup and hold, flat           +3.96 ns, +0.60 ns    release-1
-   converter clock pin against capture registers    0.30 ns early slow,   route-top-10
-                                                    0.14 ns early fast
-   power, workload                                  181.5 mW, of which    signoff-top-4
+   converter capture setup and hold                 +4.12 ns, +0.61 ns    hand-off check of route-top-12
+   converter clock pin against capture registers    0.03 ns late slow,    hand-off check of route-top-12
+                                                    0.01 ns late fast
+   power, workload                                  182.3 mW, of which    release-1.0
                                                     54.0 mW converter
-   VDDA drop at 45 mA                               0.043%                signoff-top-4
-   VSS drop of the top, at the converter            0.724%                signoff-top-4
-   ===============================================  ====================  =============
+   VDDA drop at 45 mA                               0.043%                release-1.0
+   VSS drop of the top, at the converter            0.724%                release-1.0
+   ===============================================  ====================  ==============================
 
 The delivered macro must be checked against every figure of the Beat
 converter data sheet, and these figures measured again with its views.
@@ -589,11 +631,17 @@ The items below were not measured or are left open:
 
 * The current of the digital rails is derived from the workload power
   and was not measured at the pins.
-* The insertion delay of the partitions' port registers at the fast
-  corner is not recorded.
+* Flat hold at the position outputs is met by 19 ps in release-1.0,
+  and that margin rests on the partition register that the port
+  budgets take as their reference (run record of route-top-12).
+* The arrivals at the partitions' port registers and the converter's
+  capture slacks were taken from the timing of each level on its own,
+  with the router's extraction, and not from flat timing.
 * The hand-off SPEF is the router's extraction and the netlist leaves
   out the antenna diodes (section 2.1). No hand-off view carries
   sign-off's extraction.
+* OpenSTA gives the hand-off func SDC up to 95 ps more hold slack than
+  the layout tool (section 2.3). The cause was not traced.
 * The abstract obstructs TopMetal2 over the 9.60 um between each strap
   end and the block's edge, so the chip's tool must be allowed to join
   the straps across that margin. This was not tried.

@@ -873,8 +873,9 @@ extracts the slow corner with about 12% more capacitance than the
 router. A rerouted net can come back longer than its estimate, so the
 ECO repeats its round, at most three times, while routed wires still
 miss. The top's ECO also pads hold to 0.08 ns, because flat timing
-across both levels reads the position outputs' hold about 0.07 ns worse
-than the top's own timing (run record of route-top-12). Route-top-12
+across both levels reads paths that count from a partition register up
+to 0.07 ns worse than the top's own timing (run record of
+route-top-12). Route-top-12
 took one round and ended with no slew or load miss. Global routing of
 both levels ends without overflow after the route stage and after the
 ECO, which ``make check-route-overflow`` checks. The capture banks
@@ -1020,7 +1021,8 @@ The worst flat setup path is the partition's own timestamp buffer read
 across the partition boundary meet with 0.625 ns at the slow corner,
 so the partition's port delays of section 14.4 hold in the flat design.
 The worst flat hold paths are the position outputs, whose budget counts
-from a partition register's clock, and the top's ECO pads them for it.
+from the partition register nearest the mean arrival. Their margin of
+19 ps rests on which register that is (run record of route-top-12).
 In mode ``shift`` the reset tree from ``rst_n`` into the partitions
 takes 7.70 ns against its 20 ns bound, and the wire from ``strobe`` to
 the synchronizer's first stage takes 0.16 ns against its 1.0 ns bound.

@@ -21,17 +21,18 @@ corner extractions of signoff-axis-2 and signoff-top-5, then failed:
    FLAT TIMING FAIL
 
 Run route-top-12 repeats route-top-11 with a hold floor in the top's
-ECO. Flat timing passes on it, with hold met by 0.019 ns. Global
+ECO. Flat timing passes on it, with hold met by 0.019 ns, but not
+because the position outputs were padded, as section 2 shows. Global
 routing still ends without overflow, and the partition is unchanged.
 
 2 Cause and fix
 ===============
 
 All 24 failing endpoints were ``pos_data`` outputs, each 0.01 ns
-short. Their hold budget counts from the clock of a register inside
-``u_axis1``, chosen by the sign-off helper as the one nearest the mean
-arrival. The capture buffer's output registers in the top were clocked
-at 1.30 ns, and that register at 1.48 ns:
+short. Their hold budget counts from the clock of the register that the
+sign-off helper finds nearest the mean arrival, which on route-top-11
+was inside ``u_axis1``. The capture buffer's output registers in the
+top were clocked at 1.30 ns, and that register at 1.48 ns:
 
 ::
 
@@ -39,6 +40,7 @@ at 1.30 ns, and that register at 1.48 ns:
    1.50 v pos_data[32] (out)
    1.48 ^ u_axis1/u_channel.u_detector.u_divider.stage_divisor[2][9]$_DFF_P_/CLK
    0.05   clock uncertainty
+   -0.02  clock reconvergence pessimism
    -0.01  slack (VIOLATED)
 
 The top's own timing reads the partition through its timing view,
@@ -50,8 +52,32 @@ The ECO of each level now repairs hold wherever the slack is under a
 floor of its own (``flow/common/eco.tcl``), and the top sets floor and
 margin to 0.08 ns (``flow/phase_meter/eco.tcl``). The partition's floor
 stays at 0, so its layout is rebuilt byte for byte. The ECO of
-route-top-12 ran one round, repaired hold and the slew margin, and
-rerouted 484 nets without overflow.
+route-top-12 ran one round and rerouted 484 nets without overflow, and
+the top's hold in its own timing rose from 0.043 to 0.090 ns.
+
+The position outputs were not among the padded paths, since the
+flow's timing already gave them more than 0.08 ns. Their paths are
+unchanged, with the data at the pin at 1.50 ns. Flat hold passes on
+route-top-12 because the padding moved the mean arrival, and with it
+the reference register, to ``u_axis3/u_gain_ram.read_data[23]``. Its
+clock shares more of its path with the output registers, so the
+reconvergence credit is 0.05 ns in place of 0.02 ns:
+
+::
+
+   1.50 v pos_data[32] (out)
+   1.48 ^ u_axis3/u_gain_ram.read_data[23]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   0.05   clock uncertainty
+   -0.05  clock reconvergence pessimism
+   0.02   slack (MET)
+
+Padding the outputs themselves was tried in a scratch build, by a
+hold budget 0.10 ns tighter on ``pos_valid``, ``pos_data`` and
+``pos_last`` in the layout's constraints. Global routing then ended 18
+tracks over on the upper bank's columns, and the top's setup slack fell
+from 0.287 to 0.150 ns, so it was left out. The position outputs' flat
+hold therefore rests on the reference register that the budget helper
+picks, and is an open item.
 
 3 Before and after
 ==================
@@ -81,6 +107,18 @@ route-top-12; its whole sign-off is recorded in ``runs/runs.csv``.
 4 Not checked here
 ==================
 
-The margin left in flat hold is 19 ps. Flat timing is not run inside
-the flow, so a later change to the top's tree or to the partition can
-move it again without the flow seeing it.
+The margin left in flat hold is 19 ps, and it depends on which
+register the budget helper takes as the reference. Flat timing is not
+run inside the flow, so a later change to the top's tree or to the
+partition can move it again without the flow seeing it.
+
+Run signoff-top-6 judged route-top-12 in the working build and failed
+DRC, LVS and the levels check: the partition's GDS had been written
+again by that build, identical in layout but with new dates, after
+signoff-axis-2 had judged it. With no run of its own for that GDS, the
+top's run checked the partition's cells flat (3,072 ``metal1_pin_Offgrid``
+markers, 768 in each partition) and found nothing to show the macro
+clean. The Makefile now gives global routing and the ECO a stamp for
+each level, so that an edit of the top's scripts leaves the partition's
+GDS as it is. Run release-1.0 then passed both levels on a clean build
+of route-top-12.
