@@ -93,9 +93,8 @@ added 403 diodes beside diodes. The script now skips diodes
 (``flow/phase_meter/antenna.tcl``). The ECO of route-top-11 ran one
 round, for the slew and load margin, added 6 diodes and rerouted 20
 nets without overflow. After a route without overflow the router
-keeps the previous route's markers in the report file and says so
-(GRT-1279 in the stage log), so the report files alone do not show
-the end state. The new own check ``check-route-overflow`` reads the
+keeps the previous route's markers in the report file and says so in
+the stage log, so the report files alone do not show the end state. The new own check ``check-route-overflow`` reads the
 router's messages after the last route of each stage.
 
 2.5 Trial builds

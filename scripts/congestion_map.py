@@ -5,9 +5,9 @@
 """Draw the die, its macros and every overflowed gcell edge of a
 global-route congestion report, and print the overflow by area.
 
-A report is only current where the route's log announced overflow
-(GRT-9010). After a route without overflow the tool leaves the old
-markers in the file, so no report is given then."""
+A report is only current where the route's log announced overflow.
+After a route without overflow the router leaves the old markers in
+the file, so no report is given then."""
 
 import argparse
 import collections
