@@ -122,3 +122,8 @@ clean. The Makefile now gives global routing and the ECO a stamp for
 each level, so that an edit of the top's scripts leaves the partition's
 GDS as it is. Run release-1.0 then passed both levels on a clean build
 of route-top-12.
+
+Runs signoff-axis-3 and signoff-top-7 then judged the working build
+of route-axis-4 and route-top-12 again, the partition first, and
+recorded their figures: ``SIGNOFF PASS axis: 29 passed`` and ``SIGNOFF
+PASS phase_meter: 30 passed``, with the figures of release-1.0.

@@ -39,3 +39,5 @@ route-top-12,phase_meter,final (ECO),0.507,0.000,0.103,0,0,4850435,17552,0.561,r
 release-1.0,axis,sign-off (PASS release),0.129,0.000,0.035,0,0,405589,27983,0.562,release_1_0.rst
 release-1.0,phase_meter,sign-off (PASS release),0.287,0.000,0.090,0,0,284647,17552,0.561,release_1_0.rst
 signoff-top-6,phase_meter,sign-off (FAIL: partition GDS rewritten),0.287,0.000,0.090,0,3072,284647,17552,0.561,route_top_12.rst
+signoff-axis-3,axis,sign-off (PASS),0.129,0.000,0.035,0,0,405589,27983,0.562,route_top_12.rst
+signoff-top-7,phase_meter,sign-off (PASS),0.287,0.000,0.090,0,0,284647,17552,0.561,route_top_12.rst

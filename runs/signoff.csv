@@ -15,17 +15,17 @@ axis,timed_endpoints,12132
 axis,wire_length_um,1.06214e+06
 phase_meter,bench_latency_cycles,25
 phase_meter,bench_strobe_mhz,20
-phase_meter,cell_area_um2,282959
+phase_meter,cell_area_um2,284647
 phase_meter,core_area_um2,8.64565e+06
 phase_meter,die_area_um2,8.74681e+06
 phase_meter,die_aspect,1.59766
 phase_meter,excepted_endpoints,1562
 phase_meter,exceptions,12
-phase_meter,hold_slack_ns,0.042994
+phase_meter,hold_slack_ns,0.089543
 phase_meter,max_delays_ns,28.5
 phase_meter,period_ns,7.5
-phase_meter,power_mw,182.285
-phase_meter,setup_slack_ns,0.287407
+phase_meter,power_mw,182.305
+phase_meter,setup_slack_ns,0.287404
 phase_meter,synth_cells,11990
 phase_meter,timed_endpoints,12430
-phase_meter,wire_length_um,2.2579e+06
+phase_meter,wire_length_um,2.25785e+06
