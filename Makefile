@@ -200,6 +200,31 @@ $(BUILD)/%/final.done: $(BUILD)/%/route.done
 	touch $@
 
 # ------------------------------------------------------------------
+# Supply straps to the die edge
+# ------------------------------------------------------------------
+# A metal-only ECO on the top's final database, which stays as release
+# 1.0 built it. Its result, under straps/, is what the top hands off.
+STRAPS_STAMP := $(call stamp,straps,flow/phase_meter/straps.tcl)
+TOP_FINAL     = $(BUILD)/phase_meter/straps
+
+.PHONY: straps
+straps: $(BUILD)/phase_meter/straps.done
+
+$(BUILD)/phase_meter/straps.done: $(BUILD)/phase_meter/final.done $(STRAPS_STAMP)
+	rm -f $(call results,phase_meter,straps)/6_1_fill.odb
+	$(call layout,phase_meter,run,$(LAYOUT_VARIABLES) FLOW_VARIANT=straps RUN_SCRIPT=flow/phase_meter/straps.tcl \
+	  RUN_LOG_NAME_STEM=6_0_straps STRAPS_ODB=../eco/6_final.odb STRAPS_SDC=../eco/6_1_fill.sdc,\
+	  $(BUILD)/phase_meter/straps_make.log)
+	test -f $(call results,phase_meter,straps)/6_1_fill.odb || { tail -40 $(BUILD)/phase_meter/straps_make.log; exit 1; }
+	@grep FIGURE $(BUILD)/phase_meter/straps_make.log
+	$(call layout,phase_meter,do-6_report do-gds,$(LAYOUT_VARIABLES) FLOW_VARIANT=straps,\
+	  $(BUILD)/phase_meter/straps_final_make.log)
+	mkdir -p $(TOP_FINAL)
+	$(foreach f,odb def v spef gds,cp $(call results,phase_meter,straps)/6_final.$(f) $(TOP_FINAL)/phase_meter.$(f)$(newline))
+	cp $(call results,phase_meter,straps)/6_1_fill.sdc $(TOP_FINAL)/phase_meter.sdc
+	touch $@
+
+# ------------------------------------------------------------------
 # Converter GDS stub
 # ------------------------------------------------------------------
 $(CONVERTER_GDS): $(CONVERTER_STAMP)
@@ -209,18 +234,29 @@ $(CONVERTER_GDS): $(CONVERTER_STAMP)
 # Hand-off views
 # ------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, from
-# the func SDC without its driving cells.
-$(BUILD)/%/handoff/views.done: $(BUILD)/%/final.done $(VIEWS_STAMP)
-	mkdir -p $(@D)
-	sed '/set_driving_cell/d' constraints/$*.func.sdc > $(@D)/$*.abstract.sdc
-	$(foreach c,slow typ fast,$(call abstract_view,$*,$(c),$(@D)))
-	cp $(BUILD)/$*/final/$*.gds $(@D)/$*.gds
-	touch $@
+# the func SDC without its driving cells. Both levels' final layouts
+# get views here, which the top's synthesis and layout read; the top
+# hands off those of its strap ECO.
+# $(call write_views,LEVEL,SOURCE_DIR,OUT_DIR)
+define write_views
+	mkdir -p $(3)
+	sed '/set_driving_cell/d' constraints/$(1).func.sdc > $(3)/$(1).abstract.sdc
+	$(foreach c,slow typ fast,$(call abstract_view,$(1),$(c),$(3),$(2)/$(1).odb))
+	cp $(2)/$(1).gds $(3)/$(1).gds
+endef
 
 abstract_view = $(call pnr_script,$(1),flow/common/abstract.tcl,$(3)/$(2).log,\
   ABSTRACT_CORNER=$(2) ABSTRACT_DIR=$(3) ABSTRACT_SDC=$(3)/$(1).abstract.sdc \
-  ABSTRACT_ODB=$(BUILD)/$(1)/final/$(1).odb ABSTRACT_LIBS='$(call corner_libs_$(1),$(2))' \
+  ABSTRACT_ODB=$(4) ABSTRACT_LIBS='$(call corner_libs_$(1),$(2))' \
   PLATFORM_DIR=$(STDCELL_DIR))$(newline)
+
+$(BUILD)/%/handoff/views.done: $(BUILD)/%/final.done $(VIEWS_STAMP)
+	$(call write_views,$*,$(BUILD)/$*/final,$(@D))
+	touch $@
+
+$(TOP_FINAL)/handoff/views.done: $(BUILD)/phase_meter/straps.done $(VIEWS_STAMP)
+	$(call write_views,phase_meter,$(TOP_FINAL),$(@D))
+	touch $@
 
 $(AXIS_VIEWS)/axis.lef: $(AXIS_VIEWS)/views.done
 
@@ -232,23 +268,37 @@ $(AXIS_VIEWS)/axis.lef: $(AXIS_VIEWS)/views.done
 HANDOFF_SDC_STAMP := $(call stamp,handoff-sdc,scripts/handoff_sdc.tcl $(wildcard constraints/*.sdc))
 HANDOFF_COMMIT    := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 
+# $(call write_handoff_sdc,LEVEL,SOURCE_DIR,OUT_DIR)
+write_handoff_sdc = $(foreach m,func shift,$(call pnr_script,$(1),scripts/handoff_sdc.tcl,$(3)/$(1).$(m).sdc.log,\
+  HANDOFF_MODE=$(m) HANDOFF_SDC=constraints/$(1).$(m).sdc HANDOFF_OUT=$(3)/$(1).$(m).sdc \
+  HANDOFF_ODB=$(2)/$(1).odb HANDOFF_SPEF=$(2)/$(1).spef \
+  HANDOFF_COMMIT=$(HANDOFF_COMMIT) SLOW_LIB_FILES='$(SLOW_LIBS_$(1))' FAST_LIB_FILES='$(FAST_LIBS_$(1))')$(newline))
+
 $(BUILD)/%/handoff/sdc.done: $(BUILD)/%/final.done $(HANDOFF_SDC_STAMP)
 	mkdir -p $(@D)
-	$(foreach m,func shift,$(call pnr_script,$*,scripts/handoff_sdc.tcl,$(@D)/$*.$(m).sdc.log,\
-	  HANDOFF_MODE=$(m) HANDOFF_SDC=constraints/$*.$(m).sdc HANDOFF_OUT=$(@D)/$*.$(m).sdc \
-	  HANDOFF_ODB=$(BUILD)/$*/final/$*.odb HANDOFF_SPEF=$(BUILD)/$*/final/$*.spef \
-	  HANDOFF_COMMIT=$(HANDOFF_COMMIT) SLOW_LIB_FILES='$(SLOW_LIBS_$*)' FAST_LIB_FILES='$(FAST_LIBS_$*)')$(newline))
+	$(call write_handoff_sdc,$*,$(BUILD)/$*/final,$(@D))
 	touch $@
+
+$(TOP_FINAL)/handoff/sdc.done: $(BUILD)/phase_meter/straps.done $(HANDOFF_SDC_STAMP)
+	mkdir -p $(@D)
+	$(call write_handoff_sdc,phase_meter,$(TOP_FINAL),$(@D))
+	touch $@
+
+# The layout and views that each level hands off
+HANDOFF_FROM_axis         = $(BUILD)/axis/final
+HANDOFF_FROM_phase_meter  = $(TOP_FINAL)
+HANDOFF_VIEWS_axis        = $(BUILD)/axis/handoff
+HANDOFF_VIEWS_phase_meter = $(TOP_FINAL)/handoff
 
 HANDOFF_CONVERTER = views/beat_converter.lef $(foreach c,slow typ fast,views/beat_converter_$(c).lib)
 
 # Everything chip integration takes, for both levels, each file read
 # back once before the target passes
-views: $(foreach l,$(LEVELS),$(BUILD)/$(l)/handoff/views.done $(BUILD)/$(l)/handoff/sdc.done)
+views: $(foreach l,$(LEVELS),$(HANDOFF_VIEWS_$(l))/views.done $(HANDOFF_VIEWS_$(l))/sdc.done)
 	mkdir -p $(HANDOFF)
-	$(foreach l,$(LEVELS),cp $(BUILD)/$(l)/handoff/$(l).lef $(BUILD)/$(l)/handoff/$(l).gds \
-	  $(BUILD)/$(l)/handoff/$(l)_*.lib $(BUILD)/$(l)/final/$(l).v $(BUILD)/$(l)/final/$(l).spef \
-	  $(BUILD)/$(l)/handoff/$(l).func.sdc $(BUILD)/$(l)/handoff/$(l).shift.sdc $(HANDOFF)/$(newline))
+	$(foreach l,$(LEVELS),cp $(HANDOFF_VIEWS_$(l))/$(l).lef $(HANDOFF_VIEWS_$(l))/$(l).gds \
+	  $(HANDOFF_VIEWS_$(l))/$(l)_*.lib $(HANDOFF_FROM_$(l))/$(l).v $(HANDOFF_FROM_$(l))/$(l).spef \
+	  $(HANDOFF_VIEWS_$(l))/$(l).func.sdc $(HANDOFF_VIEWS_$(l))/$(l).shift.sdc $(HANDOFF)/$(newline))
 	cp $(HANDOFF_CONVERTER) $(HANDOFF)/
 	$(MAKE) --no-print-directory check-views
 	ls -l $(HANDOFF)
@@ -296,6 +346,7 @@ check-views:
 	$(foreach l,$(LEVELS),$(call views_gds,$(l),$(VIEWS_DIR))$(newline))
 	$(foreach l,$(LEVELS) beat_converter,$(foreach c,slow typ fast,$(call views_block_in,$(l),$(c))$(newline)))
 	$(foreach l,$(LEVELS),$(foreach m,func shift,$(call views_netlist_in,$(l),$(m))$(newline)))
+	$(PYTHON) scripts/check_straps.py --lef $(VIEWS_DIR)/phase_meter.lef --macro phase_meter
 	@grep -h '^VIEWS PASS' $(VIEWS_CHECK_DIR)/*.log
 
 # ------------------------------------------------------------------
@@ -314,11 +365,15 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 # The partition runs first, because the top's levels check reads its
-# passing run.
+# passing run. The top is signed off as it is handed off, after its
+# strap ECO; signoff/phase_meter.toml judges the final layout before it.
+SIGNOFF_NAME_axis        = axis
+SIGNOFF_NAME_phase_meter = phase_meter_straps
+
 signoff: views check-floorplan pictures
 	status=0; \
-	signoff run signoff/axis.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/phase_meter.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(foreach l,$(LEVELS),signoff run signoff/$(SIGNOFF_NAME_$(l)).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  || status=1; )\
 	$(MAKE) --no-print-directory -k $(CHECK_TARGETS) bench-four-state || status=1; \
 	exit $$status
 
@@ -339,6 +394,8 @@ ci: ci-flow
 	signoff run signoff/axis.toml --early $(call results,axis)/3_3_place_gp.def
 	$(MAKE) --no-print-directory synth-phase_meter
 	signoff run signoff/phase_meter.toml --early $(BUILD)/phase_meter/synth/phase_meter.v
+	signoff validate signoff/phase_meter_straps.toml
+	signoff validate signoff/phase_meter_drc.toml
 
 # Fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro, an unconnected supply or a miss of the
@@ -374,10 +431,10 @@ ci-checks-bad:
 # ------------------------------------------------------------------
 # Both levels are checked on their final layout, and a miss at either
 # fails the target.
-check-floorplan: final
+check-floorplan: final straps
 	status=0; \
 	$(foreach l,$(LEVELS),$(PYTHON) scripts/check_floorplan.py --level $(l) \
-	  --def $(BUILD)/$(l)/final/$(l).def --config flow/$(l)/config.mk \
+	  --def $(HANDOFF_FROM_$(l))/$(l).def --config flow/$(l)/config.mk \
 	  $(addprefix --lef ,$(LEFS_$(l))) || status=1;) \
 	exit $$status
 
@@ -409,8 +466,8 @@ pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).png)
 $(BUILD)/axis/axis.png: $(BUILD)/axis/final.done
 	$(call picture,$(BUILD)/axis/final/axis.def,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(AXIS_LEFS),2.0)
 
-$(BUILD)/phase_meter/phase_meter.png: $(BUILD)/phase_meter/final.done
-	$(call picture,$(BUILD)/phase_meter/final/phase_meter.def,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(TOP_LEFS),5.0)
+$(BUILD)/phase_meter/phase_meter.png: $(BUILD)/phase_meter/straps.done
+	$(call picture,$(TOP_FINAL)/phase_meter.def,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(TOP_LEFS),5.0)
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(STAMPS) $(HANDOFF) $(BUILD)/converter

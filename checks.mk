@@ -48,8 +48,8 @@ CHECK_CORNER_fast = fast_1p32V_m40C
 placed_stage   = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place
 placed_netlist = $(call placed_stage,$(1)).v
 placed_spef    = $(CHECK_DIR)/placed/$(1)_$(2).spef
-routed_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
-routed_spef    = $(SIGNOFF_DIR)/$(1)/parasitics/$(CHECK_CORNER_$(2)).spef
+routed_netlist = $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$(1))/layout/final.v
+routed_spef    = $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$(1))/parasitics/$(CHECK_CORNER_$(2)).spef
 
 ifeq ($(CHECK_STAGE),placed)
 CHECK_NETLIST    = $(call placed_netlist,$(1))
@@ -61,9 +61,9 @@ CHECK_TREE_BUILT = 0
 CHECK_INPUTS     = $(CHECK_DIR)/placed/axis.done $(CHECK_DIR)/placed/phase_meter.done
 else
 CHECK_NETLIST    = $(call routed_netlist,$(1))
-CHECK_SCAN_V     = $(BUILD)/$(1)/final/$(1).v
+CHECK_SCAN_V     = $(HANDOFF_FROM_$(1))/$(1).v
 CHECK_SPEF       = $(call routed_spef,$(1),$(2))
-CHECK_TOP_DEF    = $(BUILD)/phase_meter/final/phase_meter.def
+CHECK_TOP_DEF    = $(HANDOFF_FROM_phase_meter)/phase_meter.def
 CHECK_TREE       =
 CHECK_TREE_BUILT = 1
 CHECK_INPUTS     =
@@ -195,7 +195,7 @@ check-ir-analog: $(CHECK_INPUTS)
 
 check-ir-digital:
 	$(call check_run,ir_digital,$(PYTHON) scripts/ir_drop.py digital \
-	  --report axis=$(SIGNOFF_DIR)/axis/report.json --report phase_meter=$(SIGNOFF_DIR)/phase_meter/report.json)
+	  --report axis=$(SIGNOFF_DIR)/axis/report.json --report phase_meter=$(SIGNOFF_DIR)/$(SIGNOFF_NAME_phase_meter)/report.json)
 
 check-ir-bad:
 	$(call check_miss,ir_analog,$(ir_analog) --def tests/cases/checks/ir_analog_narrow.def)
@@ -216,8 +216,11 @@ views_bad_liberty = $(call views_block,phase_meter,slow,$(HANDOFF)/phase_meter.l
                       $(VIEWS_BAD)/liberty.log)
 views_bad_sdc     = $(call views_netlist,phase_meter,$(VIEWS_BAD)/phase_meter.func.sdc,$(HANDOFF),$(VIEWS_BAD)/sdc.log)
 
-check-views-bad:
+check-views-bad: $(BUILD)/phase_meter/handoff/views.done
 	mkdir -p $(VIEWS_BAD)
+	$(call check_miss,views_straps,$(PYTHON) scripts/check_straps.py \
+	  --lef $(BUILD)/phase_meter/handoff/phase_meter.lef --macro phase_meter)
+	grep -q '^STRAPS FAIL phase_meter: 152 of 152 strap ends short of the die edge' $(CHECK_DIR)/bad/views_straps.log
 	$(PYTHON) tests/cases/views/empty_cell.py $(HANDOFF)/phase_meter.gds beat_converter $(VIEWS_BAD)/phase_meter.gds
 	cp $(HANDOFF)/phase_meter.lef $(HANDOFF)/phase_meter.v $(VIEWS_BAD)/
 	$(call check_miss,views_gds,$(call views_gds,phase_meter,$(VIEWS_BAD)))
