@@ -290,15 +290,37 @@ HANDOFF_FROM_phase_meter  = $(TOP_FINAL)
 HANDOFF_VIEWS_axis        = $(BUILD)/axis/handoff
 HANDOFF_VIEWS_phase_meter = $(TOP_FINAL)/handoff
 
-HANDOFF_CONVERTER = views/beat_converter.lef $(foreach c,slow typ fast,views/beat_converter_$(c).lib)
+HANDOFF_CONVERTER = views/beat_converter.lef views/beat_converter.cdl \
+                    $(foreach c,slow typ fast,views/beat_converter_$(c).lib)
+
+# Netlists for timing and LVS, written by the layout tool from the
+# database without the PDK's cells that hold no device. The SPICE
+# netlist takes each subcircuit's pin order from its CDL, the top's
+# from the partition's, which is therefore written first.
+LVS_KIT_CDL         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl $(SRAM_DIR)/cdl
+LVS_CDL_axis        = views/beat_converter.cdl
+LVS_CDL_phase_meter = views/beat_converter.cdl $(HANDOFF)/axis.cdl
+
+# $(call lvs_netlists,LEVEL)
+define lvs_netlists
+	$(PYTHON) scripts/lvs_netlist.py empty-cells $(addprefix --kit-cdl ,$(LVS_KIT_CDL)) \
+	  -o $(HANDOFF_VIEWS_$(1))/empty_cells.txt
+	$(call pnr_script,$(1),scripts/lvs_netlist.tcl,$(HANDOFF_VIEWS_$(1))/lvs_netlist.log,\
+	  LVS_ODB=$(HANDOFF_FROM_$(1))/$(1).odb LVS_EMPTY_CELLS=$(HANDOFF_VIEWS_$(1))/empty_cells.txt \
+	  LVS_TIMING=$(HANDOFF)/$(1).v LVS_VERILOG=$(HANDOFF)/$(1).lvs.v)
+	$(PYTHON) scripts/lvs_netlist.py spice --top $(1) --verilog $(HANDOFF)/$(1).lvs.v \
+	  $(addprefix --kit-cdl ,$(LVS_KIT_CDL)) $(addprefix --cdl-library ,$(LVS_CDL_$(1))) -o $(HANDOFF)/$(1).cdl
+
+endef
 
 # Everything chip integration takes, for both levels, each file read
 # back once before the target passes
 views: $(foreach l,$(LEVELS),$(HANDOFF_VIEWS_$(l))/views.done $(HANDOFF_VIEWS_$(l))/sdc.done)
 	mkdir -p $(HANDOFF)
 	$(foreach l,$(LEVELS),cp $(HANDOFF_VIEWS_$(l))/$(l).lef $(HANDOFF_VIEWS_$(l))/$(l).gds \
-	  $(HANDOFF_VIEWS_$(l))/$(l)_*.lib $(HANDOFF_FROM_$(l))/$(l).v $(HANDOFF_FROM_$(l))/$(l).spef \
+	  $(HANDOFF_VIEWS_$(l))/$(l)_*.lib $(HANDOFF_FROM_$(l))/$(l).spef \
 	  $(HANDOFF_VIEWS_$(l))/$(l).func.sdc $(HANDOFF_VIEWS_$(l))/$(l).shift.sdc $(HANDOFF)/$(newline))
+	$(foreach l,$(LEVELS),$(call lvs_netlists,$(l)))
 	cp $(HANDOFF_CONVERTER) $(HANDOFF)/
 	$(MAKE) --no-print-directory check-views
 	ls -l $(HANDOFF)
@@ -334,6 +356,12 @@ views_netlist = $(call pnr_script,$(1),scripts/check_views.tcl,$(4),VIEWS_PART=n
   VIEWS_NETLIST=$(3)/$(1).v VIEWS_SPEF=$(3)/$(1).spef VIEWS_LEFS='$(call views_lefs_$(1),$(3))' \
   SLOW_LIB_FILES='$(call views_libs_$(1),$(3),slow)' FAST_LIB_FILES='$(call views_libs_$(1),$(3),fast)')
 
+# $(call views_lvs,LEVEL,DIR[,LVS_DIR]), the LVS netlists in LVS_DIR if given
+views_lvs = $(PYTHON) scripts/check_lvs_netlist.py --top $(1) --def $(HANDOFF_FROM_$(1))/$(1).def \
+  --netlist $(2)/$(1).v --spef $(2)/$(1).spef --lvs-verilog $(or $(3),$(2))/$(1).lvs.v \
+  --cdl $(or $(3),$(2))/$(1).cdl $(addprefix --kit-cdl ,$(LVS_KIT_CDL)) \
+  --cdl-library $(2)/beat_converter.cdl $(if $(filter phase_meter,$(1)),--cdl-library $(2)/axis.cdl)
+
 .PHONY: check-views
 
 # $(call views_block_in,CELL,CORNER) and $(call views_netlist_in,LEVEL,MODE) on VIEWS_DIR
@@ -346,6 +374,7 @@ check-views:
 	$(foreach l,$(LEVELS),$(call views_gds,$(l),$(VIEWS_DIR))$(newline))
 	$(foreach l,$(LEVELS) beat_converter,$(foreach c,slow typ fast,$(call views_block_in,$(l),$(c))$(newline)))
 	$(foreach l,$(LEVELS),$(foreach m,func shift,$(call views_netlist_in,$(l),$(m))$(newline)))
+	$(foreach l,$(LEVELS),$(call views_lvs,$(l),$(VIEWS_DIR))$(newline))
 	$(PYTHON) scripts/check_straps.py --lef $(VIEWS_DIR)/phase_meter.lef --macro phase_meter
 	@grep -h '^VIEWS PASS' $(VIEWS_CHECK_DIR)/*.log
 

@@ -231,6 +231,11 @@ check-views-bad: $(BUILD)/phase_meter/handoff/views.done
 	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/phase_meter.func.sdc; } > $(VIEWS_BAD)/phase_meter.func.sdc
 	( $(views_bad_sdc) ); test $$? -eq 1
 	grep -q '^VIEWS FAIL .* sources /opt/signoff/sdc.tcl, which the views do not hold' $(VIEWS_BAD)/sdc.log
+	$(PYTHON) tests/cases/views/drop_diode.py $(HANDOFF)/phase_meter.cdl $(VIEWS_BAD)/phase_meter.cdl
+	cp $(HANDOFF)/phase_meter.lvs.v $(VIEWS_BAD)/
+	$(call check_miss,views_lvs,$(call views_lvs,phase_meter,$(HANDOFF),$(VIEWS_BAD)))
+	grep -q '^VIEWS LVS FAIL phase_meter: sg13g2_antennanp 1179 in $(VIEWS_BAD)/phase_meter.cdl, 1180 in the DEF' \
+	  $(CHECK_DIR)/bad/views_lvs.log
 
 # ------------------------------------------------------------------
 # Global-route overflow
