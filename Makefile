@@ -362,6 +362,17 @@ views_lvs = $(PYTHON) scripts/check_lvs_netlist.py --top $(1) --def $(HANDOFF_FR
   --cdl $(or $(3),$(2))/$(1).cdl $(addprefix --kit-cdl ,$(LVS_KIT_CDL)) \
   --cdl-library $(2)/beat_converter.cdl $(if $(filter phase_meter,$(1)),--cdl-library $(2)/axis.cdl)
 
+# OpenSTA reads each level's netlist, SPEF and SDC of both modes, one
+# corner a session, and must come within 5 ps of the slacks that the
+# layout tool recorded in the head of each SDC.
+STA_EXE ?= sta -no_init -no_splash -exit
+
+# $(call views_sta,LEVEL,DIR,OUT[,SDC_ARGUMENTS])
+views_sta = $(PYTHON) scripts/check_views_sta.py --timer '$(STA_EXE)' --top $(1) \
+  --netlist $(2)/$(1).v --spef $(2)/$(1).spef \
+  $(or $(4),--sdc func=$(2)/$(1).func.sdc --sdc shift=$(2)/$(1).shift.sdc) \
+  $(foreach c,slow fast,$(addprefix --lib $(c)=,$(call views_libs_$(1),$(2),$(c)))) --out $(3)
+
 .PHONY: check-views
 
 # $(call views_block_in,CELL,CORNER) and $(call views_netlist_in,LEVEL,MODE) on VIEWS_DIR
@@ -375,6 +386,8 @@ check-views:
 	$(foreach l,$(LEVELS) beat_converter,$(foreach c,slow typ fast,$(call views_block_in,$(l),$(c))$(newline)))
 	$(foreach l,$(LEVELS),$(foreach m,func shift,$(call views_netlist_in,$(l),$(m))$(newline)))
 	$(foreach l,$(LEVELS),$(call views_lvs,$(l),$(VIEWS_DIR))$(newline))
+	$(foreach l,$(LEVELS),$(call views_sta,$(l),$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/sta_$(l)) \
+	  > $(VIEWS_CHECK_DIR)/sta_$(l).log 2>&1; status=$$?; cat $(VIEWS_CHECK_DIR)/sta_$(l).log; exit $$status$(newline))
 	$(PYTHON) scripts/check_straps.py --lef $(VIEWS_DIR)/phase_meter.lef --macro phase_meter
 	@grep -h '^VIEWS PASS' $(VIEWS_CHECK_DIR)/*.log
 

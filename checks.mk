@@ -207,9 +207,11 @@ check-ir-bad:
 # Hand-off views read back
 # ------------------------------------------------------------------
 # Damaged copies of the good views: the top's GDS with the converter
-# stub emptied, its slow Liberty cut short, and its func SDC with the
-# sign-off helper sourced again. Each read-back must miss with its own
-# message.
+# stub emptied, its slow Liberty cut short, its func SDC with the
+# sign-off helper sourced again or with its reference pin moved to
+# another register, and its SPICE netlist with one diode removed; and
+# the abstract of the final layout before the strap ECO. Each read-back
+# must miss with its own message.
 VIEWS_BAD = $(CHECK_DIR)/bad/views
 
 views_bad_liberty = $(call views_block,phase_meter,slow,$(HANDOFF)/phase_meter.lef,$(VIEWS_BAD)/phase_meter_slow.lib,\
@@ -236,6 +238,11 @@ check-views-bad: $(BUILD)/phase_meter/handoff/views.done
 	$(call check_miss,views_lvs,$(call views_lvs,phase_meter,$(HANDOFF),$(VIEWS_BAD)))
 	grep -q '^VIEWS LVS FAIL phase_meter: sg13g2_antennanp 1179 in $(VIEWS_BAD)/phase_meter.cdl, 1180 in the DEF' \
 	  $(CHECK_DIR)/bad/views_lvs.log
+	$(PYTHON) tests/cases/views/swap_reference.py $(HANDOFF)/phase_meter.func.sdc \
+	  'u_reset.strobe_register_n$$_DFF_PP0_/CLK' $(VIEWS_BAD)/phase_meter.swapped.sdc
+	$(call check_miss,views_sta,$(call views_sta,phase_meter,$(HANDOFF),$(VIEWS_BAD)/sta,\
+	  --sdc func=$(VIEWS_BAD)/phase_meter.swapped.sdc))
+	grep -q '^VIEWS FAIL phase_meter: func fast: hold slack .* ps apart' $(CHECK_DIR)/bad/views_sta.log
 
 # ------------------------------------------------------------------
 # Global-route overflow

@@ -44,6 +44,43 @@ if { [regexp {(^|\n)\s*source\s} $body] } {
 }
 
 # ------------------------------------------------------------------
+# Port references that every timer reads alike
+# ------------------------------------------------------------------
+# A driving cell named with the slow library stops a session that
+# loads the fast corner alone, so the library name is dropped.
+regsub -all -line {^set_driving_cell -library \S+ } $body {set_driving_cell } body
+
+# OpenSTA takes the clock at an output delay's reference pin on the
+# data's side (late for setup, early for hold), the layout tool as the
+# capture clock. Each such delay becomes a zero-cycle data check against
+# the pin, which both take as the capture clock, with the delay less one
+# period as setup margin and one period less the delay as hold margin.
+set output_delay {^set_output_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\]((?: -[a-z_]+)*) -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$}
+set lines {}
+set outputs {}
+foreach line [split $body \n] {
+    if { ![string match {set_output_delay *-reference_pin *} $line] } {
+        lappend lines $line
+        continue
+    }
+    if { ![regexp $output_delay $line -> delay clock flags pin port] } {
+        puts "HANDOFF SDC FAIL $design $mode: unread output delay: $line"
+        exit 1
+    }
+    set period [get_property [get_clocks $clock] period]
+    set from [expr { "-clock_fall" in $flags ? "-fall_from" : "-rise_from" }]
+    set to [expr { "-rise" in $flags ? "-rise_to" : "-fall" in $flags ? "-fall_to" : "-to" }]
+    set sides [expr { "-max" in $flags ? "setup" : "-min" in $flags ? "hold" : "setup hold" }]
+    foreach side $sides {
+        set margin [expr { $side == "setup" ? $delay - $period : $period - $delay }]
+        lappend lines [format "set_data_check %s \[get_pins {%s}\] %s %s -%s -clock \[get_clocks {%s}\] %.4f" \
+            $from $pin $to $port $side $clock $margin]
+    }
+    dict set outputs $port 1
+}
+set body [join $lines \n]
+
+# ------------------------------------------------------------------
 # Figures for the head
 # ------------------------------------------------------------------
 set arrivals {}
@@ -64,9 +101,15 @@ puts $stream "# database of $design at commit $env(HANDOFF_COMMIT), with the rou
 puts $stream "# propagated over the level's SPEF. The project's SDC counts every port"
 puts $stream "# budget from the mean clock arrival at this level's own registers. The"
 puts $stream "# timer resolved that arrival to the clock pin of the register nearest"
-puts $stream "# the mean at both corners, and write_sdc wrote each port delay with it"
-puts $stream "# as -reference_pin. Read this file with the level's netlist, its SPEF"
-puts $stream "# and a propagated clock. No other file is sourced."
+puts $stream "# the mean at both corners. Each input delay names that pin as its"
+puts $stream "# -reference_pin. Each of the [dict size $outputs] outputs is held by a zero-cycle data"
+puts $stream "# check against the pin in place of its output delay, with the delay"
+puts $stream "# less one period as its setup margin and one period less the delay as"
+puts $stream "# its hold margin, because OpenSTA reads an output delay's reference pin"
+puts $stream "# on the data's side and the layout tool as the capture clock. Read this"
+puts $stream "# file with the level's netlist, its SPEF and a propagated clock, in"
+puts $stream "# OpenSTA with read_spef -corner for each corner of the session. No"
+puts $stream "# other file is sourced."
 puts $stream "#"
 puts $stream "# mean clock arrival at the registers: [join $arrivals {, }]"
 foreach reference $references {
