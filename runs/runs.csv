@@ -41,3 +41,5 @@ release-1.0,phase_meter,sign-off (PASS release),0.287,0.000,0.090,0,0,284647,175
 signoff-top-6,phase_meter,sign-off (FAIL: partition GDS rewritten),0.287,0.000,0.090,0,3072,284647,17552,0.561,route_top_12.rst
 signoff-axis-3,axis,sign-off (PASS),0.129,0.000,0.035,0,0,405589,27983,0.562,route_top_12.rst
 signoff-top-7,phase_meter,sign-off (PASS),0.287,0.000,0.090,0,0,284647,17552,0.561,route_top_12.rst
+straps-1,phase_meter,final (strap ECO),0.507,0.000,,0,0,284647,17552,0.561,straps_1.rst
+signoff-top-8,phase_meter,sign-off (PASS),0.287,0.000,0.090,0,0,284647,17552,0.561,straps_1.rst

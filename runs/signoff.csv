@@ -29,3 +29,19 @@ phase_meter,setup_slack_ns,0.287404
 phase_meter,synth_cells,11990
 phase_meter,timed_endpoints,12430
 phase_meter,wire_length_um,2.25785e+06
+phase_meter_straps,bench_latency_cycles,25
+phase_meter_straps,bench_strobe_mhz,20
+phase_meter_straps,cell_area_um2,284647
+phase_meter_straps,core_area_um2,8.64565e+06
+phase_meter_straps,die_area_um2,8.74681e+06
+phase_meter_straps,die_aspect,1.59766
+phase_meter_straps,excepted_endpoints,1562
+phase_meter_straps,exceptions,12
+phase_meter_straps,hold_slack_ns,0.089543
+phase_meter_straps,max_delays_ns,28.5
+phase_meter_straps,period_ns,7.5
+phase_meter_straps,power_mw,182.305
+phase_meter_straps,setup_slack_ns,0.287404
+phase_meter_straps,synth_cells,11990
+phase_meter_straps,timed_endpoints,12430
+phase_meter_straps,wire_length_um,2.25785e+06
