@@ -9,7 +9,7 @@ Libbycreek-PM integration notes
 1 Design
 ========
 
-Libbycreek-PM is released to chip integration as version 1.0. The block
+Libbycreek-PM is released to chip integration as version 1.1. The block
 ``phase_meter`` measures four interferometer axes at 133.33 MHz and
 reports one 64-bit position word for each axis at each position strobe.
 The stage controller chip places three blocks for its twelve axes. Each
@@ -23,14 +23,23 @@ position words are specified in the Libbycreek-PM interface document.
 
 Every figure below names the run that made it, as the runs are named
 in the run table of the repository. The block's layouts are those of
-route-axis-4 (the partition) and route-top-12 (the top), and both
-levels were signed off under the release bars in run release-1.0, a
-clean build of the release commit. Figures marked
-*hand-off check of route-top-12* were measured on the final layouts of
-route-top-12 and route-axis-4, by ``make views`` (section 2.2) and by
-reports of the timer with the project's SDC. They use the router's
-extraction, not sign-off's, which has about 12% more capacitance at
-the slow corner.
+route-axis-4 (the partition) and straps-1 (the top). Straps-1 is a
+metal-only ECO on the top's final layout of route-top-12, which was
+released as version 1.0. It draws the TopMetal2 supply straps out to
+the die edge and changes nothing else (section 2.4). Both levels were
+signed off under the release bars in run release-1.1, a clean build of
+the release commit.
+
+Figures marked *hand-off check of route-top-12* were measured on the
+final layouts of route-top-12 and route-axis-4 before the ECO, and
+those marked *hand-off check of straps-1* on straps-1 and route-axis-4,
+by ``make views`` (section 2.2) and by reports of the timer with the
+project's SDC. They use the router's extraction, not sign-off's, which
+has about 12% more capacitance at the slow corner. The ECO changed the
+router's extraction of 60 signal nets by at most 0.4% of their
+capacitance, 59 of them nets of the east and west pins, which now lie
+under the new strap ends, and the worst slacks of the hand-off check did not move
+within the 0.1 ps that the SDC heads give.
 
 The setup slacks of the hand-off check equal those of route-axis-4 and
 route-top-12 (+0.247 ns and +0.507 ns), and so does the partition's
@@ -62,13 +71,17 @@ the converter's views because both the netlist and the GDS hold it.
    ``phase_meter_slow.lib``         timing model                                          slow, 1.08 V, 125 C
    ``phase_meter_typ.lib``          timing model                                          typical, 1.20 V, 25 C
    ``phase_meter_fast.lib``         timing model                                          fast, 1.32 V, -40 C
-   ``phase_meter.v``                routed netlist, partitions as ``axis`` instances      none
+   ``phase_meter.v``                routed netlist for timing, partitions as ``axis``     none
+                                    instances, antenna diodes included
+   ``phase_meter.lvs.v``            the same netlist with supply pins, for LVS            none
+   ``phase_meter.cdl``              the same as a SPICE netlist, for LVS                  none
    ``phase_meter.spef``             the router's extraction of the final layout           one for all corners
    ``phase_meter.func.sdc``         constraints, budgets resolved (section 2.3)           ``func``
    ``phase_meter.shift.sdc``        constraints, budgets resolved                         ``shift``
    ``axis.*``                       the same set for the partition                        as above
    ``beat_converter.lef``           the project's abstract of the converter               none
    ``beat_converter_*.lib``         the project's timing views of the converter           slow, typical, fast
+   ``beat_converter.cdl``           the project's pin list of the converter               none
    ===============================  ====================================================  ========================
 
 Each timing model is written from the layout in a session of its own
@@ -85,15 +98,27 @@ at the ports is given only by the shift SDC with the netlist and SPEF.
 ``strobe`` and ``rst_n`` carry a setup arc against ``clk`` and no hold
 arc, because the block's constraints void their hold checks.
 
-The netlist leaves out the physical cells: fill cells and the antenna
-diodes that the router inserted (1,180 at the top and 16 in each
-partition, hand-off check of route-top-12). The GDS and the SPEF hold
-the diodes, so a timer warns on each diode pin in the SPEF and leaves
-its load out.
+The netlists hold the antenna diodes that the router inserted (1,180
+``sg13g2_antennanp`` at the top and 16 in each partition, hand-off
+check of straps-1), so a timer finds every instance that the SPEF
+names. ``phase_meter.lvs.v`` adds the supply pins (``VDD``, ``VSS`` and
+the converter's ``VDDA``), and ``phase_meter.cdl`` holds the same
+netlist as one subcircuit with its ports in the order of the Verilog
+module. Both leave out ``sg13g2_fill_1`` and ``sg13g2_fill_2``, whose
+subcircuits in the PDK's CDL hold no device (936,532 cells at the top
+and 120,058 in each partition). The SPICE netlist names the PDK's
+standard cells and SRAMs, ``beat_converter`` and ``axis`` with each
+subcircuit's own pin order, and includes no file. Its head lists the
+subcircuits that it expects. Note that every SRAM CDL file of the PDK
+defines the same leaf cells (``RSC_IHPSG13_*``), so a deck that reads
+two of them must keep one copy of each. No LVS of the GDS against these
+netlists was run by the project; sign-off's LVS compares the layout
+with its own netlist.
 
-The views that release-1.0 built are listed in its run record with
+The views that release-1.1 built are listed in its run record with
 their sizes and SHA-256 sums, so that a rebuild can be compared with
-them. The GDS files carry their write dates, so they are compared by
+them, together with the files that differ from release 1.0. The GDS
+files carry their write dates, so they are compared by
 ``scripts/gds_digest.py``, which leaves the dates out.
 
 2.2 Read-back
@@ -118,25 +143,42 @@ that integration would use. The checks are listed below.
    of each level                                   Liberty, the SDC reads without sourcing a file, and its setup
                                                    and hold slacks at both corners equal those of the project's
                                                    SDC on the final database within 1 ps
+   netlist, SPEF and SDC   OpenSTA 3.1.0           setup and hold slacks of both modes, one corner a session,
+   of each level                                   within 5 ps of the layout tool's
+   timing and LVS          own script              every master with devices placed as often in both LVS
+   netlists of each level                          netlists as in the final DEF and no fill cell, every pin of
+                                                   the SPICE netlist on its net of the DEF, the ports in the
+                                                   order of the Verilog, every instance of the SPEF in the
+                                                   timing netlist
+   abstract of the block   own script              every TopMetal2 strap of VDD and VSS reaches the east and
+                                                   west die edges, with no obstruction between a strap's end and
+                                                   its edge
    ======================  ======================  ===============================================================
 
-The hand-off check of route-top-12 passed every item. Its results for
-the block are given below.
+The hand-off check of straps-1 passed every item. Its results for the
+block are given below.
 
-.. table:: Read-back results of the block, hand-off check of route-top-12
+.. table:: Read-back results of the block, hand-off check of straps-1
 
    ==============================  ============================================================
    View                            Result
    ==============================  ============================================================
-   ``phase_meter.gds``             407 cells, 55 masters of the netlist drawn, 8 empty cells,
+   ``phase_meter.gds``             407 cells, 56 masters of the netlist drawn, 8 empty cells,
                                    each empty in the PDK's SRAM layout, extent 3,738.24 x
                                    2,339.82 um
    ``phase_meter.lef`` and         160 signal pins, supplies VDD, VDDA and VSS, three
-   ``phase_meter_*.lib``           instances linked and timed at every corner
+   ``phase_meter_*.lib``           instances linked and timed at every corner, 76 straps in
+                                   89 pin shapes, each reaching its die edge
    ``phase_meter.func.sdc``        setup +0.5069 ns slow, +0.8027 ns fast, hold +0.1445 ns
-                                   slow, +0.0277 ns fast, equal to the project's SDC
-   ``phase_meter.shift.sdc``       setup +0.5069 ns slow, hold +0.1446 ns slow and
-                                   +0.0277 ns fast, equal
+                                   slow, +0.0277 ns fast, equal to the project's SDC, and
+                                   OpenSTA within 0.1 ps
+   ``phase_meter.shift.sdc``       setup +0.5069 ns slow, +0.8027 ns fast, hold +0.1446 ns
+                                   slow, +0.0277 ns fast, equal, and OpenSTA within 0.1 ps
+   ``phase_meter.v``,              17,559 instances of 56 masters as in the DEF, 1,180 of
+   ``phase_meter.lvs.v``,          them antenna diodes, 936,532 fill cells left out, 163
+   ``phase_meter.cdl``             ports in order, 17,027 nets as in the DEF
+   ``axis.*``                      27,985 instances of 54 masters, 16 diodes, every SDC
+                                   within 0.3 ps in OpenSTA
    ==============================  ============================================================
 
 The worst setup check of both modes is the 1.0 ns bound from
@@ -145,8 +187,11 @@ same setup slack at the slow corner.
 
 ``make check-views-bad`` shows the read-back failing on damaged copies
 of good views: the GDS with the converter stub emptied, the slow
-Liberty cut short, and the func SDC with the sign-off helper sourced
-again.
+Liberty cut short, the func SDC with the sign-off helper sourced again
+or with its reference pin moved to another register, and the SPICE
+netlist with one antenna diode removed. It also shows the strap check
+failing on the abstract of route-top-12, release 1.0's, where every one
+of the 152 strap ends lies 9.60 um inside its edge.
 
 2.3 Constraints
 ---------------
@@ -157,33 +202,73 @@ command finds on the built tree. The hand-off SDC holds no such call.
 ``scripts/handoff_sdc.tcl`` reads the project's SDC on the final
 database with the routed clock propagated, and the timer's
 ``write_sdc`` writes it back with each port delay referred to the clock
-pin of the register nearest the mean arrival at both corners
-(``-reference_pin``). The head of each file names that pin, the mean
-arrivals and the slacks that the read-back compares.
-
-The reference pin of the block is
+pin of the register nearest the mean arrival at both corners. The head
+of each file names that pin, the mean arrivals and the slacks that the
+read-back compares. The reference pin of the block is
 ``u_capture.hold_data[3][16]$_DFFE_PP_/CLK`` (hand-off check of
-route-top-12). Read the SDC with the block's netlist, its SPEF and a
-propagated clock. An OpenSTA 3.1.0 session without access to the
-sign-off command's files read the block's func SDC with
-``phase_meter.v`` and ``phase_meter.spef`` alone. The slacks of the
-two timers are compared below.
+straps-1). Read the SDC with the block's netlist, its SPEF and a
+propagated clock.
 
-.. table:: Func SDC of the block in two timers, hand-off check of route-top-12
+Each input delay names the reference pin as its ``-reference_pin``.
+Each output is held by a zero-cycle data check against the same pin in
+place of its output delay, with the delay less one period as setup
+margin and one period less the delay as hold margin. OpenSTA takes the
+clock at an output delay's reference pin on the data's side (late for
+setup, early for hold), while the layout tool takes it as the capture
+clock, so the two timers differed by up to 95 ps at the block's outputs
+in release 1.0. Both take a data check as the capture clock. The
+driving cells name no library, so that the fast corner can be read
+alone. OpenSTA must read the SPEF with ``-corner`` for each corner of a
+session, or its fast corner runs on too little wire capacitance, which
+was the rest of the difference in release 1.0. ``make check-views``
+times both levels and modes in OpenSTA 3.1.0, one corner a session,
+and fails where a slack is more than 5 ps from the figure in the head
+of the SDC. The block's func SDC gives the slacks below.
 
-   ==================  ===========  ==========  ==========
-   Timer               Setup slow   Hold slow   Hold fast
-   ==================  ===========  ==========  ==========
-   OpenSTA 3.1.0       +0.507 ns    +0.239 ns   +0.090 ns
-   layout tool         +0.507 ns    +0.144 ns   +0.028 ns
-   ==================  ===========  ==========  ==========
+.. table:: Func SDC of the block in two timers, hand-off check of straps-1
 
-OpenSTA puts the worst hold at the data inputs of the capture SRAMs,
-and it gives the ``pos_data`` outputs +0.114 ns at the fast corner,
-where the layout tool gives them +0.028 ns. At that corner it takes
-the clock at the reference pin about 0.17 ns earlier in the hold
-check. The hold difference of up to 95 ps between the two timers was
-not traced.
+   =============  ==========  =========  ==========  =========
+   Timer          Setup slow  Hold slow  Setup fast  Hold fast
+   =============  ==========  =========  ==========  =========
+   OpenSTA 3.1.0  +0.507 ns   +0.144 ns  +0.803 ns   +0.028 ns
+   layout tool    +0.507 ns   +0.145 ns  +0.803 ns   +0.028 ns
+   =============  ==========  =========  ==========  =========
+
+Sign-off times the project's SDC, whose outputs keep their reference
+pin, and reads it as OpenSTA does, so it reports +0.12 ns of hold at
+``pos_data`` at the fast corner. Read as data checks on sign-off's
+extraction of route-top-12 (signoff-top-7), ``pos_data[32]`` holds by
++0.025 ns at the fast corner and +0.122 ns at the slow corner. The chip
+must therefore capture ``pos_data`` no later than 25 ps after the
+block's reference pin, beyond the 0.05 ns of hold uncertainty, with no
+delay outside the block. The slack of +0.090 ns that sign-off gives the
+top lies on a path between registers.
+
+2.4 Supply strap ECO
+--------------------
+
+Release 1.1 differs from release 1.0 only in the top's TopMetal2 supply
+straps. ``flow/phase_meter/straps.tcl`` runs on the final database of
+release 1.0, which ``make`` still builds unchanged, and draws each of
+the 89 strap shapes of VDD and VSS and its pin shape out from the core
+edge to the die edge (section 4.1). The sign-off command's frozen check
+compares the result with the final DEF of release 1.0, with every cell,
+the signal pins, their order, the outline and every layer but TopMetal2
+held. Its figures are listed below.
+
+.. table:: Frozen check of the strap ECO, release-1.1
+
+   ==============  =====  ====================================================
+   Figure          Value  Goal
+   ==============  =====  ====================================================
+   cells_added     0      0
+   cells_removed   0      0
+   cells_resized   0      0
+   cells_moved     0      0
+   nets_rerouted   2      2, because the figure counts VDD and VSS themselves
+   ==============  =====  ====================================================
+
+The partition's layout is not changed by the ECO.
 
 3 Outline, pins and routing
 ===========================
@@ -249,7 +334,7 @@ should approach the edge between x = 1,479.12 and 2,259.12 um.
 -------------------
 
 The chip's grid must join the block's grid at the pins listed below
-(abstract of the hand-off check of route-top-12). All positions are in
+(abstract of the hand-off check of straps-1). All positions are in
 um from the block's origin.
 
 .. table:: Supply pins
@@ -258,19 +343,24 @@ um from the block's origin.
    Pin     Layer      Count  Shapes
    ======  =========  =====  ==================================================================
    VDD     TopMetal2  38     horizontal straps 6.00 um wide, centred at y = 83.16 + 60.48 k
-                             (k = 0 to 37), from x = 9.60 to 3,728.64
+                             (k = 0 to 37), from x = 0 to 3,738.24
    VSS     TopMetal2  38     horizontal straps 6.00 um wide, centred at y = 52.92 + 60.48 k
-                             (k = 0 to 37), from x = 9.60 to 3,728.64
+                             (k = 0 to 37), from x = 0 to 3,738.24
    VSS     TopMetal1  2      40 x 2 um on the south edge at x = 1,609.12 and 2,089.12
    VDDA    TopMetal1  2      40 x 2 um on the south edge at x = 1,689.12 and 2,009.12
    ======  =========  =====  ==================================================================
 
 The six lowest VDD straps and the seven lowest VSS straps stop at the
-converter's ring and run from x = 9.60 to 1,477.12 um and from 2,261.12
-to 3,728.64 um, so each half must be joined from its own edge. Every
-strap ends at the core edge, 9.60 um inside the block's east or west
-edge. The chip's TopMetal2 straps must meet them end-on at the same
-positions and widths, because no layer above can reach them.
+converter's ring and run from x = 0 to 1,477.12 um and from 2,261.12
+to 3,738.24 um, so each half must be joined from its own edge. Every
+strap and its pin shape reach the block's east and west edges, so the
+chip's TopMetal2 straps meet them end-on at the same heights and
+widths. No layer lies above TopMetal2, so the chip can reach the block's
+grid only there. Release 1.0 ended the straps at the core edge, 9.60 um
+inside the die, with the abstract obstructing TopMetal2 over that gap.
+Release 1.1 draws them out to the die edge by a metal-only ECO on the
+release 1.0 database (straps-1), which changes nothing else, as
+the sign-off command's frozen check shows (section 2.4).
 
 The south VSS pins and the VDDA pins feed the converter through 40 um
 TopMetal1 straps. The converter's 45 mA returns through a 20 um
@@ -633,19 +723,26 @@ The items below were not measured or are left open:
   and was not measured at the pins.
 * Flat hold at the position outputs is met by 19 ps in release-1.0,
   and that margin rests on the partition register that the port
-  budgets take as their reference (run record of route-top-12).
+  budgets take as their reference (run record of route-top-12). Read
+  as data checks against the reference pin, ``pos_data`` holds by
+  +0.025 ns (section 2.3), while sign-off, which reads the project's
+  output delays on the data's side, reports about +0.12 ns there. The
+  project's SDC was left as it is, because it builds release 1.0's
+  database.
 * The arrivals at the partitions' port registers and the converter's
   capture slacks were taken from the timing of each level on its own,
   with the router's extraction, and not from flat timing.
-* The hand-off SPEF is the router's extraction and the netlist leaves
-  out the antenna diodes (section 2.1). No hand-off view carries
-  sign-off's extraction.
-* OpenSTA gives the hand-off func SDC up to 95 ps more hold slack than
-  the layout tool (section 2.3). The cause was not traced.
-* The abstract obstructs TopMetal2 over the 9.60 um between each strap
-  end and the block's edge, so the chip's tool must be allowed to join
-  the straps across that margin. This was not tried.
+* The hand-off SPEF is the router's extraction. No hand-off view
+  carries sign-off's extraction.
+* No LVS of the GDS against the hand-off LVS netlists was run, and the
+  converter's CDL holds its pins only.
+* OpenSTA and the layout tool agree within 0.3 ps on the worst slacks,
+  but some other endpoints differ by more, up to 50 ps of hold where a
+  gate's inputs switch together, which the layout tool times faster, and
+  up to 8.7 ps of setup behind an SRAM output into a heavy load. None of
+  them is a worst slack, and the read-back fails if one becomes it.
 * Density of the block and of the converter was not checked, and fill
   in the converter's ring is not settled.
 * No chip with three blocks was built or timed. The read-back links
-  three instances of the views but checks no chip-level path.
+  three instances of the views but checks no chip-level path, and no
+  chip grid was joined to the straps.

@@ -681,8 +681,12 @@ partition's TopMetal1 pins. The straps are listed below.
    top        TopMetal2  horizontal  6.00 um    60.48 um   45.36 um
    =========  =========  ==========  =========  =========  ==========
 
-The Metal5 straps cover only the SRAMs. The digital grid stops at the
-converter's keep-out ring. VSS is shared with the converter and joined
+The Metal5 straps cover only the SRAMs. The top's TopMetal2 straps and
+their pin shapes run to the east and west die edges, where the chip's
+grid meets them end-on, since no layer lies above TopMetal2. The
+release 1.0 layout ended them at the core edge, and a metal-only ECO
+(``flow/phase_meter/straps.tcl``) draws them out. The digital grid
+stops at the converter's keep-out ring. VSS is shared with the converter and joined
 in metal by a TopMetal2 strap, 20 um wide, which runs across the ring's
 south band 5 um above the core edge. It reaches 130 um past the ring
 on each side and joins the converter's two VSS straps and the nearest

@@ -102,10 +102,14 @@ layout shared the machine.
 5 Not run
 =========
 
-The top's DRC ran without the kit's extra rules, which the command
-leaves out of a release above 10,000 cells; the partition's ran with
-them. Density was not checked at either level, and the kit's SRAMs are
-black boxes in DRC and LVS. The equivalence of the RTL with the final
+Neither level's DRC ran the kit's extra rules. The command leaves them
+out of a release of over 10,000 cells, and both reports note it ("the
+kit's extra rules were not run: this is a release of over 10,000
+cells"), so each level ran 590 rules. The top's configuration turns
+them off as well. The partition's extra rules ran outside the release
+bars in signoff-axis-3, on a GDS with the same date-free digest, with
+862 rules and no marker. Density was not checked at either level, and
+the kit's SRAMs are black boxes in DRC and LVS. The equivalence of the RTL with the final
 netlists is shown in mode ``func`` only, with 360 compare points of the
 partition and 79 of the top resting on random cycles. ``make
 check-bad`` was not part of the run.
