@@ -43,3 +43,5 @@ signoff-axis-3,axis,sign-off (PASS),0.129,0.000,0.035,0,0,405589,27983,0.562,rou
 signoff-top-7,phase_meter,sign-off (PASS),0.287,0.000,0.090,0,0,284647,17552,0.561,route_top_12.rst
 straps-1,phase_meter,final (strap ECO),0.507,0.000,,0,0,284647,17552,0.561,straps_1.rst
 signoff-top-8,phase_meter,sign-off (PASS),0.287,0.000,0.090,0,0,284647,17552,0.561,straps_1.rst
+release-1.1,axis,sign-off (PASS release),0.129,0.000,0.035,0,0,405589,27983,0.562,release_1_1.rst
+release-1.1,phase_meter,sign-off (PASS release; strap ECO),0.287,0.000,0.090,0,0,284647,17552,0.561,release_1_1.rst
