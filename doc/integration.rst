@@ -377,10 +377,10 @@ VDDA pins of each block (22.5 mA a pin), 135 mA for three blocks.
 
 The limits of the table below hold from the chip's supply to every
 cell of the block. The block's own drop was taken with ideal supplies
-at its pins, in each level's sign-off run of release-1.0, and the
+at its pins, in each level's sign-off run of release-1.1, and the
 partition's drop adds to the top's. The workload's power is 182.3 mW
 at the typical corner, of which 54.0 mW is the converter on VDDA
-(release-1.0). What is left of each limit may
+(release-1.1). What is left of each limit may
 be spent by the chip between its supply and the block's pins.
 
 .. table:: Static drop by rail
@@ -393,7 +393,7 @@ be spent by the chip between its supply and the block's pins.
    VDDA    2% at 45 mA (24.0 mV)  0.043%                  0.043% (0.52 mV)    1.957% (23.5 mV)
    ======  =====================  ==========  ==========  ==================  ====================
 
-The own rail checks passed in release-1.0, with 0.494 mV (0.041%) on
+The own rail checks passed in release-1.1, with 0.494 mV (0.041%) on
 the VDDA straps by the project's model. The VDDA path from the chip's source to the two pins of a
 block may have at most 23.5 mV / 45 mA = 0.52 ohm. The digital rails
 carry about 128.3 mW / 1.2 V = 107 mA for each block at the workload.
@@ -414,7 +414,7 @@ the four partitions. The delays from the pin are listed below.
    ======================================  ================  ================  ======================================
    Sinks                                   Slow              Fast              Run
    ======================================  ================  ================  ======================================
-   mean of the top's own registers         3.18 ns           1.40 ns           release-1.0
+   mean of the top's own registers         3.18 ns           1.40 ns           release-1.1
    the top's own registers, range          2.96 to 3.23 ns   1.30 to 1.40 ns   hand-off check of route-top-12
    partitions' port registers              3.11 to 3.23 ns   1.32 to 1.37 ns   hand-off check of route-top-12
    converter clock pin (sampling edge)     3.19 ns           1.38 ns           hand-off check of route-top-12
@@ -427,7 +427,7 @@ registers on its ports. The first and the last rows differ by the
 extraction. Sign-off's extraction gives the mean of 3.18 ns, and the
 router's gives 3.070 ns. The skew across the levels was 0.135 to
 0.195 ns at the slow corner and 0.050 to 0.058 ns at the fast corner
-in release-1.0, against the limit of 0.30 ns.
+in release-1.1, against the limit of 0.30 ns.
 
 5.2 The chip's tree
 -------------------
@@ -628,7 +628,7 @@ then through chain k of ``u_axis0`` to ``u_axis3`` in turn, to
 shift check on route-axis-4. The top's segments were counted again on
 the hand-off netlist of route-top-12, which stitches the same chains
 in the same order. The scan shift check shifted every chain in
-release-1.0, where the four chains held 3,207, 3,211, 3,207 and 3,212
+release-1.1, where the four chains held 3,207, 3,211, 3,207 and 3,212
 flip-flops.
 
 .. table:: Scan chains
@@ -675,7 +675,7 @@ The GDS holds fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) in
 the free sites of the rows, 5,087 and 931,445 at the top and 6,814 and
 113,244 in each partition (hand-off check of route-top-12). It holds no
 decap cells and no metal fill, and density was not checked at either
-level (release-1.0).
+level (release-1.1).
 The converter stub holds its pins alone and fails the PDK's density
 rules on its own (Beat converter data sheet, section 7).
 
@@ -705,10 +705,10 @@ only. The figures below rest on these views and are estimates.
    converter capture setup and hold                 +4.12 ns, +0.61 ns    hand-off check of route-top-12
    converter clock pin against capture registers    0.03 ns late slow,    hand-off check of route-top-12
                                                     0.01 ns late fast
-   power, workload                                  182.3 mW, of which    release-1.0
+   power, workload                                  182.3 mW, of which    release-1.1
                                                     54.0 mW converter
-   VDDA drop at 45 mA                               0.043%                release-1.0
-   VSS drop of the top, at the converter            0.724%                release-1.0
+   VDDA drop at 45 mA                               0.043%                release-1.1
+   VSS drop of the top, at the converter            0.724%                release-1.1
    ===============================================  ====================  ==============================
 
 The delivered macro must be checked against every figure of the Beat
@@ -721,7 +721,7 @@ The items below were not measured or are left open:
 
 * The current of the digital rails is derived from the workload power
   and was not measured at the pins.
-* Flat hold at the position outputs is met by 19 ps in release-1.0,
+* Flat hold at the position outputs is met by 19 ps in release-1.1,
   and that margin rests on the partition register that the port
   budgets take as their reference (run record of route-top-12). Read
   as data checks against the reference pin, ``pos_data`` holds by
@@ -741,6 +741,14 @@ The items below were not measured or are left open:
   gate's inputs switch together, which the layout tool times faster, and
   up to 8.7 ps of setup behind an SRAM output into a heavy load. None of
   them is a worst slack, and the read-back fails if one becomes it.
+* The top's DRC with the kit's extra rules, run once on the ECO'd GDS,
+  found 4 markers of rule Slt.c.TM1 (TopMetal1 wider than 30 um in both
+  directions without slits), one on each of the 40 um TopMetal1 straps
+  that join the south VDDA and VSS pins to the converter, at x =
+  1,609.12, 1,689.12, 2,009.12 and 2,089.12 um from y = 0 to 47.80 um
+  (run record of release-1.1). They stand open in this release, whose
+  ECO may change TopMetal2 only. Two of those decks had not ended when
+  the record was written.
 * Density of the block and of the converter was not checked, and fill
   in the converter's ring is not settled.
 * No chip with three blocks was built or timed. The read-back links

@@ -29,8 +29,10 @@ capture buffer that drains the position words over the position bus.
 The ports, registers, packets and position words are specified in the
 Libbycreek-PM interface document, which this specification does not
 repeat. Both levels pass sign-off under the release bars from one
-clean build, run release-1.0: the partition on its final layout
-route-axis-4 and the top on its final layout route-top-12 (section 15). A
+clean build, run release-1.1: the partition on its final layout
+route-axis-4 and the top on straps-1, a metal-only ECO of its final
+layout route-top-12 that draws the supply straps to the die edge
+(section 15). A
 measured figure names the run that made it, as the runs are named in
 the run table of the repository. Figures that rest on the project's own
 views of the converter, or that time the partition through its timing
@@ -714,7 +716,10 @@ project's rail-drop check gives 0.0219 ohm and 0.494 mV (0.041%) on the
 final layout of route-top-10, and sign-off's static drop analysis of
 the same layout gives 0.517 mV (0.043%) in run signoff-top-4. Pins on
 the converter's far side would have needed about 390 um of strap, which
-at 20 um wide has 0.41 ohm and drops 18.4 mV (1.54%).
+at 20 um wide has 0.41 ohm and drops 18.4 mV (1.54%). The kit's slit
+rule for TopMetal1 wants slits in metal over 30 um wide in both
+directions, which these straps lack (run record of release-1.1), so
+two straps of at most 30 um each would serve each pin.
 
 14 Timing budgets
 =================
@@ -925,7 +930,11 @@ registers, which neither run judges, is given in section 15.4.
 Both levels pass sign-off on the frozen RTL under the command's
 release bars. Run release-1.0, a clean build of the release commit,
 judged route-axis-4 and route-top-12 and ended ``SIGNOFF PASS axis: 30
-passed`` and ``SIGNOFF PASS phase_meter: 31 passed``. The top's run takes each partition as judged
+passed`` and ``SIGNOFF PASS phase_meter: 31 passed``. Run release-1.1
+judged route-axis-4 again and the top after its strap ECO, straps-1,
+with ``signoff/phase_meter_straps.toml``, whose frozen check holds every
+cell and every layer but TopMetal2. Every figure of the table below
+came out equal in both runs. The top's run takes each partition as judged
 by the partition's own passing report, so DRC and LVS treat the
 partition as a black box there. The main figures are listed below.
 
@@ -962,9 +971,13 @@ the wire from ``strobe`` to the synchronizer, which is bounded to
 
 The sign-off runs leave the items below unjudged:
 
-* DRC and LVS leave the kit's SRAMs as black boxes. The top's DRC ran
-  without the kit's extra rules, which the command leaves out above
-  10,000 cells, and neither level's density was checked.
+* DRC and LVS leave the kit's SRAMs as black boxes. Neither level's
+  DRC ran the kit's extra rules under the release bars, which leave
+  them out above 10,000 cells, and neither level's density was
+  checked. Outside the release bars the partition's extra rules found
+  no marker (signoff-axis-3), and the top's found 4 markers of rule
+  Slt.c.TM1 on the 40 um VDDA and VSS straps of section 13.2, which
+  need slits or a split below 30 um (run record of release-1.1).
 * The equivalence of the RTL with the final netlist is shown in mode
   ``func`` only, and 360 of 8,566 compare points of the partition and
   79 of 8,142 of the top rest on 20,000 random cycles rather than a
