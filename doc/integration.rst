@@ -112,8 +112,8 @@ subcircuit's own pin order, and includes no file. Its head lists the
 subcircuits that it expects. Note that every SRAM CDL file of the PDK
 defines the same leaf cells (``RSC_IHPSG13_*``), so a deck that reads
 two of them must keep one copy of each. No LVS of the GDS against these
-netlists was run by the project; sign-off's LVS compares the layout
-with its own netlist.
+netlists was completed by the project (section 12). Sign-off's LVS
+compares the layout with its own netlist.
 
 The views that release-1.1 built are listed in its run record with
 their sizes and SHA-256 sums, so that a rebuild can be compared with
@@ -734,8 +734,12 @@ The items below were not measured or are left open:
   with the router's extraction, and not from flat timing.
 * The hand-off SPEF is the router's extraction. No hand-off view
   carries sign-off's extraction.
-* No LVS of the GDS against the hand-off LVS netlists was run, and the
-  converter's CDL holds its pins only.
+* No LVS of the GDS against the hand-off LVS netlists was completed,
+  and the converter's CDL holds its pins only. The kit's KLayout LVS
+  (deep mode, 4 threads) on the partition's GDS against ``axis.cdl``
+  with the kit's CDL included was stopped by its 75 minute time-out,
+  and a trial on one SRAM alone left three of the SRAM's leaf cells
+  unmatched against the kit's own CDL in that deck.
 * OpenSTA and the layout tool agree within 0.3 ps on the worst slacks,
   but some other endpoints differ by more, up to 50 ps of hold where a
   gate's inputs switch together, which the layout tool times faster, and
@@ -747,8 +751,9 @@ The items below were not measured or are left open:
   that join the south VDDA and VSS pins to the converter, at x =
   1,609.12, 1,689.12, 2,009.12 and 2,089.12 um from y = 0 to 47.80 um
   (run record of release-1.1). They stand open in this release, whose
-  ECO may change TopMetal2 only. Two of those decks had not ended when
-  the record was written.
+  ECO may change TopMetal2 only. Two of the six decks of extra rules,
+  the front-end layers' and the latch-up rules', had not ended after
+  four and a half hours and have no result.
 * Density of the block and of the converter was not checked, and fill
   in the converter's ring is not settled.
 * No chip with three blocks was built or timed. The read-back links

@@ -86,16 +86,19 @@ were run outside the release bars as listed below.
    ==========  ===================  ==================================  =============================
    partition   590 rules, 0         862 rules in signoff-axis-3, on a   0 markers
                                     GDS with the same digest
-   top         590 rules, 0         ``signoff/phase_meter_drc.toml``,   4 markers of Slt.c.TM1
-               (ECO'd GDS)          ``--only drc``, on the ECO'd GDS    (see below)
+   top         590 rules, 0         ``signoff/phase_meter_drc.toml``,   4 markers of Slt.c.TM1;
+               (ECO'd GDS)          ``--only drc``, on the ECO'd GDS    two decks unfinished
    ==========  ===================  ==================================  =============================
 
 The top's run with the extra rules started at 19:05 UTC on the ECO'd
-GDS of the working build, whose DEF equals release-1.1's. Four of its
-six decks of extra rules had ended by 21:12 UTC, after 26 to 88
-minutes each, and the run was still going then. One deck found 4
-markers, all of rule Slt.c.TM1 (TopMetal1 wider than 30 um in both
-directions needs slits):
+GDS of the working build, whose DEF equals release-1.1's, with a
+patience of 12. Its base rules found no marker. Four of its six decks
+of extra rules ended after 12 to 88 minutes each. The other two, one
+with 181 rules of the front-end layers and one with the latch-up rules
+LU.c and LU.c1, had not ended after four and a half hours, when this
+record was written, so their result is unknown and the run gave no
+verdict. The finished decks found 4 markers, all of rule Slt.c.TM1
+(TopMetal1 wider than 30 um in both directions needs slits):
 
 .. table:: Slt.c.TM1 markers on the top
 
@@ -179,7 +182,8 @@ The top's DRC with the extra rules shared the machine during the run.
 The top's final layout before the ECO was not signed off again. Density
 was not checked at either level, and the kit's SRAMs are black boxes in
 DRC and LVS. No LVS of the GDS against the hand-off LVS netlists was
-run. The equivalence of the RTL with the final netlists is shown in
+completed: the kit's KLayout LVS on the partition's GDS against
+``axis.cdl`` was stopped by its 75 minute time-out. The equivalence of the RTL with the final netlists is shown in
 mode ``func`` only, with 360 compare points of the partition and 79 of
 the top resting on random cycles.
 
