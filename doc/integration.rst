@@ -111,9 +111,23 @@ standard cells and SRAMs, ``beat_converter`` and ``axis`` with each
 subcircuit's own pin order, and includes no file. Its head lists the
 subcircuits that it expects. Note that every SRAM CDL file of the PDK
 defines the same leaf cells (``RSC_IHPSG13_*``), so a deck that reads
-two of them must keep one copy of each. No LVS of the GDS against these
-netlists was completed by the project (section 12). Sign-off's LVS
-compares the layout with its own netlist.
+two of them must keep one copy of each.
+
+The partition's GDS (route-axis-4) was compared with ``axis.cdl`` by
+the PDK's KLayout LVS deck in deep mode (KLayout 0.30.8), with the
+PDK's standard-cell CDL and the CDL of its two SRAMs, and the netlists
+match at 28,229 nets, 27,985 instances and 285 ports. The SRAMs were
+compared at their pins only, because the PDK's own SRAM layouts do not
+match its SRAM CDL under this deck (``RSC_IHPSG13_CDLYX1_DUMMY``,
+``RSC_IHPSG13_DFPQD_MSAFFX2P`` and ``RSC_IHPSG13_WLDRVX8``). The eight
+ports ``reg_write_data[31:24]`` connect to nothing inside the
+partition and were therefore not compared. The fill cells and the
+router's via cells were first merged into the top cell of a copy of the
+GDS, because the deck's netlist purge did not finish within 75 minutes
+on the hierarchy as written, and the compare then took 25 minutes. The
+same run on the block did not finish within 75 minutes, so the block's
+top level has not been compared with ``phase_meter.cdl``. These runs
+used scratch scripts that the repository does not hold.
 
 The views that release-1.1 built are listed in its run record with
 their sizes and SHA-256 sums, so that a rebuild can be compared with
@@ -734,12 +748,10 @@ The items below were not measured or are left open:
   with the router's extraction, and not from flat timing.
 * The hand-off SPEF is the router's extraction. No hand-off view
   carries sign-off's extraction.
-* No LVS of the GDS against the hand-off LVS netlists was completed,
-  and the converter's CDL holds its pins only. The kit's KLayout LVS
-  (deep mode, 4 threads) on the partition's GDS against ``axis.cdl``
-  with the kit's CDL included was stopped by its 75 minute time-out,
-  and a trial on one SRAM alone left three of the SRAM's leaf cells
-  unmatched against the kit's own CDL in that deck.
+* The block's GDS was not compared with ``phase_meter.cdl`` by LVS,
+  because the run did not finish within 75 minutes. The partition's
+  matches ``axis.cdl`` with the SRAMs compared at their pins only
+  (section 2.1), and the converter's CDL holds its pins only.
 * OpenSTA and the layout tool agree within 0.3 ps on the worst slacks,
   but some other endpoints differ by more, up to 50 ps of hold where a
   gate's inputs switch together, which the layout tool times faster, and

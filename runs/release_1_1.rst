@@ -181,9 +181,13 @@ The top's DRC with the extra rules shared the machine during the run.
 
 The top's final layout before the ECO was not signed off again. Density
 was not checked at either level, and the kit's SRAMs are black boxes in
-DRC and LVS. No LVS of the GDS against the hand-off LVS netlists was
-completed: the kit's KLayout LVS on the partition's GDS against
-``axis.cdl`` was stopped by its 75 minute time-out. The equivalence of the RTL with the final netlists is shown in
+DRC and LVS. Outside the run, the kit's KLayout LVS matched the
+partition's GDS with ``axis.cdl`` (28,229 nets, 27,985 instances,
+285 ports) once the fill and via cells were merged into the top cell
+of a copy, with the SRAMs compared at their pins because the kit's SRAM
+layouts do not match their own CDL in that deck. The same run on the
+top did not finish within 75 minutes, so ``phase_meter.cdl`` has not
+been compared with the GDS. The equivalence of the RTL with the final netlists is shown in
 mode ``func`` only, with 360 compare points of the partition and 79 of
 the top resting on random cycles.
 
