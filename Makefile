@@ -37,7 +37,7 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 # Timing views of each level by corner
 corner_libs_axis        = $(CELL_LIB_$(1)) $(call sram_libs,$(SRAM_AXIS),$(SRAM_CORNER_$(1)))
 corner_libs_phase_meter = $(CELL_LIB_$(1)) $(call sram_libs,$(SRAM_TOP),$(SRAM_CORNER_$(1))) \
-                          views/beat_converter_$(1).lib $(AXIS_VIEWS)/axis_$(1).lib
+                          views/beat_converter_$(1).lib $(or $(AXIS_LIB_DIR),$(AXIS_VIEWS))/axis_$(1).lib
 
 SLOW_LIBS_axis        = $(call corner_libs_axis,slow)
 FAST_LIBS_axis        = $(call corner_libs_axis,fast)
@@ -200,25 +200,60 @@ $(BUILD)/%/final.done: $(BUILD)/%/route.done
 	touch $@
 
 # ------------------------------------------------------------------
+# Partition metal fill
+# ------------------------------------------------------------------
+# A metal-only ECO on the partition's final database, which stays as
+# release 1.0 built it and still gives the views that the top's own
+# layout reads. The filled partition is what sign-off judges, what the
+# top's ECO merges and what the partition hands off.
+AXIS_FILL_STAMP := $(call stamp,fill-axis,flow/axis/fill.tcl flow/axis/fill.json flow/common/metal_fill.tcl)
+AXIS_FILLED      = $(BUILD)/axis/filled
+
+.PHONY: fill-axis
+fill-axis: $(BUILD)/axis/fill.done
+
+$(BUILD)/axis/fill.done: $(BUILD)/axis/final.done $(AXIS_FILL_STAMP)
+	rm -f $(call results,axis,fill)/6_1_fill.odb
+	$(call layout,axis,run,FLOW_VARIANT=fill RUN_SCRIPT=flow/axis/fill.tcl RUN_LOG_NAME_STEM=6_0_fill \
+	  FILL_ODB=../eco/6_final.odb FILL_SDC=../eco/6_1_fill.sdc FILL_RULES=flow/axis/fill.json \
+	  FILL_CLOCK_GUARD=0.6,$(BUILD)/axis/fill_make.log)
+	test -f $(call results,axis,fill)/6_1_fill.odb || { tail -40 $(BUILD)/axis/fill_make.log; exit 1; }
+	@grep FIGURE $(BUILD)/axis/fill_make.log
+	$(call layout,axis,do-6_report do-gds,FLOW_VARIANT=fill,$(BUILD)/axis/fill_final_make.log)
+	mkdir -p $(AXIS_FILLED)
+	$(foreach f,odb def v spef gds,cp $(call results,axis,fill)/6_final.$(f) $(AXIS_FILLED)/axis.$(f)$(newline))
+	cp $(call results,axis,fill)/6_1_fill.sdc $(AXIS_FILLED)/axis.sdc
+	touch $@
+
+# ------------------------------------------------------------------
 # Supply straps to the die edge
 # ------------------------------------------------------------------
 # A metal-only ECO on the top's final database, which stays as release
 # 1.0 built it. Its result, under straps/, is what the top hands off.
-STRAPS_STAMP := $(call stamp,straps,flow/phase_meter/straps.tcl)
+STRAPS_STAMP := $(call stamp,straps,flow/phase_meter/straps.tcl flow/phase_meter/fill.json \
+                   flow/common/metal_fill.tcl scripts/gds_library_ghosts.py)
 TOP_FINAL     = $(BUILD)/phase_meter/straps
+
+# The ECO's GDS reads the filled partition's own cells from a copy of
+# its GDS whose library cells are empty, so that each library cell is
+# read once.
+STRAPS_LIBRARY_GDS = $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_TOP),$(SRAM_DIR)/gds/$(m).gds)
+STRAPS_AXIS_GDS    = $(BUILD)/phase_meter/straps_axis_cells.gds
 
 .PHONY: straps
 straps: $(BUILD)/phase_meter/straps.done
 
-$(BUILD)/phase_meter/straps.done: $(BUILD)/phase_meter/final.done $(STRAPS_STAMP)
+$(BUILD)/phase_meter/straps.done: $(BUILD)/phase_meter/final.done $(BUILD)/axis/fill.done $(STRAPS_STAMP)
 	rm -f $(call results,phase_meter,straps)/6_1_fill.odb
 	$(call layout,phase_meter,run,$(LAYOUT_VARIABLES) FLOW_VARIANT=straps RUN_SCRIPT=flow/phase_meter/straps.tcl \
-	  RUN_LOG_NAME_STEM=6_0_straps STRAPS_ODB=../eco/6_final.odb STRAPS_SDC=../eco/6_1_fill.sdc,\
-	  $(BUILD)/phase_meter/straps_make.log)
+	  RUN_LOG_NAME_STEM=6_0_straps STRAPS_ODB=../eco/6_final.odb STRAPS_SDC=../eco/6_1_fill.sdc \
+	  FILL_RULES=flow/phase_meter/fill.json FILL_CLOCK_GUARD=2.0,$(BUILD)/phase_meter/straps_make.log)
 	test -f $(call results,phase_meter,straps)/6_1_fill.odb || { tail -40 $(BUILD)/phase_meter/straps_make.log; exit 1; }
 	@grep FIGURE $(BUILD)/phase_meter/straps_make.log
-	$(call layout,phase_meter,do-6_report do-gds,$(LAYOUT_VARIABLES) FLOW_VARIANT=straps,\
-	  $(BUILD)/phase_meter/straps_final_make.log)
+	$(PYTHON) scripts/gds_library_ghosts.py --gds $(AXIS_FILLED)/axis.gds --top axis \
+	  $(addprefix --library ,$(STRAPS_LIBRARY_GDS)) --out $(STRAPS_AXIS_GDS)
+	$(call layout,phase_meter,do-6_report do-gds,$(LAYOUT_VARIABLES) FLOW_VARIANT=straps \
+	  LEVEL_GDS='$(CONVERTER_GDS) $(STRAPS_AXIS_GDS)',$(BUILD)/phase_meter/straps_final_make.log)
 	mkdir -p $(TOP_FINAL)
 	$(foreach f,odb def v spef gds,cp $(call results,phase_meter,straps)/6_final.$(f) $(TOP_FINAL)/phase_meter.$(f)$(newline))
 	cp $(call results,phase_meter,straps)/6_1_fill.sdc $(TOP_FINAL)/phase_meter.sdc
@@ -254,8 +289,16 @@ $(BUILD)/%/handoff/views.done: $(BUILD)/%/final.done $(VIEWS_STAMP)
 	$(call write_views,$*,$(BUILD)/$*/final,$(@D))
 	touch $@
 
+# The top's hand-off views and SDC see the filled partition's views.
+$(TOP_FINAL)/handoff/views.done $(TOP_FINAL)/handoff/sdc.done: AXIS_LIB_DIR = $(AXIS_FILLED)/handoff
+$(TOP_FINAL)/handoff/views.done $(TOP_FINAL)/handoff/sdc.done: $(AXIS_FILLED)/handoff/views.done
+
 $(TOP_FINAL)/handoff/views.done: $(BUILD)/phase_meter/straps.done $(VIEWS_STAMP)
 	$(call write_views,phase_meter,$(TOP_FINAL),$(@D))
+	touch $@
+
+$(AXIS_FILLED)/handoff/views.done: $(BUILD)/axis/fill.done $(VIEWS_STAMP)
+	$(call write_views,axis,$(AXIS_FILLED),$(@D))
 	touch $@
 
 $(AXIS_VIEWS)/axis.lef: $(AXIS_VIEWS)/views.done
@@ -284,10 +327,15 @@ $(TOP_FINAL)/handoff/sdc.done: $(BUILD)/phase_meter/straps.done $(HANDOFF_SDC_ST
 	$(call write_handoff_sdc,phase_meter,$(TOP_FINAL),$(@D))
 	touch $@
 
+$(AXIS_FILLED)/handoff/sdc.done: $(BUILD)/axis/fill.done $(HANDOFF_SDC_STAMP)
+	mkdir -p $(@D)
+	$(call write_handoff_sdc,axis,$(AXIS_FILLED),$(@D))
+	touch $@
+
 # The layout and views that each level hands off
-HANDOFF_FROM_axis         = $(BUILD)/axis/final
+HANDOFF_FROM_axis         = $(AXIS_FILLED)
 HANDOFF_FROM_phase_meter  = $(TOP_FINAL)
-HANDOFF_VIEWS_axis        = $(BUILD)/axis/handoff
+HANDOFF_VIEWS_axis        = $(AXIS_FILLED)/handoff
 HANDOFF_VIEWS_phase_meter = $(TOP_FINAL)/handoff
 
 HANDOFF_CONVERTER = views/beat_converter.lef views/beat_converter.cdl \

@@ -4,7 +4,8 @@
 # A metal-only ECO on the final database. Every TopMetal2 strap of
 # VDD and VSS, and its pin shape, is drawn out from the core edge to
 # the die edge, so that the chip's grid can meet it end-on. Strap ends
-# at the converter's keep-out ring stay where they are.
+# at the converter's keep-out ring stay where they are. The converter's
+# TopMetal1 supply straps are split in two, and metal fill comes last.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STRAPS_ODB) $::env(STRAPS_SDC)
@@ -74,6 +75,93 @@ foreach name {VDD VSS} {
 
 puts "FIGURE straps_extended $straps"
 puts "FIGURE strap_pins_extended $pins"
+
+# ------------------------------------------------------------------
+# Converter supply straps split in two
+# ------------------------------------------------------------------
+# Release 1.0 feeds each of the converter's VDDA and VSS pins by one
+# TopMetal1 strap as wide as the pin (40 um) from the south die edge.
+# The kit wants slits in TopMetal1 that is over 30 um wide in both
+# directions, so each strap, and its pin shape on the die edge, becomes
+# two legs of leg_width at the strap's outer edges. The legs end on the
+# converter's pin, which is 10 um high, so no shape of the joined metal
+# is over 30 um wide in both directions.
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set leg_width  [$block micronsToDbu 18.0]
+set pin_width  [$block micronsToDbu 40.0]
+
+# The two legs' x spans of a 40 um shape that starts on the die's south
+# edge, or an empty list for any other shape
+proc split_span { box } {
+    global die leg_width pin_width
+    if { [$box yMin] != [$die yMin] || [$box getDX] != $pin_width } {
+        return {}
+    }
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    return [list [list $x1 [expr { $x1 + $leg_width }]] [list [expr { $x2 - $leg_width }] $x2]]
+}
+
+set split 0
+foreach name {VDDA VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if { [$box isVia] || [$box getTechLayer] != $top_metal1 } {
+                continue
+            }
+            set legs [split_span $box]
+            if { $legs == {} } {
+                continue
+            }
+            set y1    [$box yMin]
+            set y2    [$box yMax]
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            foreach leg $legs {
+                odb::dbSBox_create $swire $top_metal1 [lindex $leg 0] $y1 [lindex $leg 1] $y2 $shape
+            }
+            incr split
+        }
+    }
+}
+
+set split_pins 0
+foreach name {VDDA VSS} {
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if { [$box getTechLayer] != $top_metal1 } {
+                continue
+            }
+            set legs [split_span $box]
+            if { $legs == {} } {
+                continue
+            }
+            set y1 [$box yMin]
+            set y2 [$box yMax]
+            set status [$bpin getPlacementStatus]
+            odb::dbBox_destroy $box
+            # Each leg keeps a pin of its own, so that the chip sees two
+            # shapes where it saw one.
+            odb::dbBox_create $bpin $top_metal1 [lindex [lindex $legs 0] 0] $y1 [lindex [lindex $legs 0] 1] $y2
+            set second [odb::dbBPin_create $bterm]
+            odb::dbBox_create $second $top_metal1 [lindex [lindex $legs 1] 0] $y1 [lindex [lindex $legs 1] 1] $y2
+            $second setPlacementStatus $status
+            incr split_pins
+        }
+    }
+}
+
+puts "FIGURE converter_straps_split $split"
+puts "FIGURE converter_strap_pins_split $split_pins"
+
+# ------------------------------------------------------------------
+# Metal fill
+# ------------------------------------------------------------------
+# On every layer outside the macros, and on TopMetal2 over the
+# partitions between the straps.
+source flow/common/metal_fill.tcl
 
 write_db  $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
