@@ -10,8 +10,43 @@ layout = "build/axis"
 
 [files]
 synth = "$layout/synth/axis.v"
-def   = "$layout/final/axis.def"
-gds   = "$layout/final/axis.gds"
+def   = "$layout/filled/axis.def"
+gds   = "$layout/filled/axis.gds"
+
+[decks]
+density = true
+
+# ------------------------------------------------------------------
+# Metal fill on the final layout
+# ------------------------------------------------------------------
+# Fill is added to Metal1 through TopMetal1, so those layers may
+# differ, and the goals below hold every wire. The vias, the cells and
+# every pin stay as the final layout holds them.
+[frozen]
+start  = "$layout/final/axis.def"
+keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order",
+          "outline"]
+layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
 
 # ------------------------------------------------------------------
 # Modes

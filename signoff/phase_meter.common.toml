@@ -36,14 +36,6 @@ netlist = "views/beat_converter.cdl"
 lib     = { slow = "views/beat_converter_slow.lib", typical = "views/beat_converter_typ.lib", fast = "views/beat_converter_fast.lib" }
 model   = ["tb/beat_stimulus_pkg.sv", "tb/beat_converter_model.sv"]
 
-# The partition's GDS is the very file that its own sign-off run judged,
-# and that run's report shows its DRC and LVS.
-[[macro]]
-name   = "axis"
-lef    = "build/axis/handoff/axis.lef"
-gds    = "build/axis/final/axis.gds"
-report = "build/signoff/axis/report.json"
-lib  = { slow = "build/axis/handoff/axis_slow.lib", typical = "build/axis/handoff/axis_typ.lib", fast = "build/axis/handoff/axis_fast.lib" }
 
 # ------------------------------------------------------------------
 # Ports and crossings

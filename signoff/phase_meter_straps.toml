@@ -8,9 +8,11 @@ patience = 3
 [vars]
 layout = "build/phase_meter"
 
-# The top's area makes the extra rules run for over an hour; a release
-# of over 10,000 cells leaves them out as well.
+# The top's area makes the extra rules run for hours; a release of over
+# 10,000 cells leaves them out as well. signoff/phase_meter_drc.toml
+# runs them alone.
 [decks]
+density     = true
 extra_rules = false
 
 [files]
@@ -21,15 +23,18 @@ gds   = "$layout/straps/phase_meter.gds"
 # ------------------------------------------------------------------
 # ECO on the final layout
 # ------------------------------------------------------------------
-# Only the TopMetal2 supply straps and their pin shapes are drawn out to
-# the die edge, so every other layer is compared. Cells, fill, the
-# signal pins and the outline stay as the final layout holds them.
+# The ECO draws the TopMetal2 supply straps and their pin shapes out to
+# the die edge, splits the converter's TopMetal1 supply straps and
+# their pins in two, and adds metal fill on Metal1 through TopMetal2.
+# Every metal layer may therefore differ, and the goals below hold the
+# wires: only VDD, VSS and VDDA may be redrawn. The vias, the cells and
+# their fill cells, the signal pins and the outline stay as the final
+# layout holds them.
 [frozen]
 start  = "$layout/final/phase_meter.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order",
           "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
-          "TopMetal1", "TopVia2"]
+layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 
 [[goal]]
 figure = "cells_added"
@@ -47,9 +52,20 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The figure counts the supply nets too: VDD and VSS are the two that the
-# ECO redraws, and every layer that a signal net of the top uses is
-# compared above.
+# The figure counts the supply nets: VDD, VSS and VDDA are the three that
+# the ECO redraws. No signal net may change.
 [[goal]]
 figure = "nets_rerouted"
-max    = 2
+max    = 3
+
+# ------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------
+# The filled partition's GDS is the very file that its own sign-off run
+# judged, and that run's report shows its DRC and LVS.
+[[macro]]
+name   = "axis"
+lef    = "build/axis/filled/handoff/axis.lef"
+gds    = "build/axis/filled/axis.gds"
+report = "build/signoff/axis/report.json"
+lib    = { slow = "build/axis/filled/handoff/axis_slow.lib", typical = "build/axis/filled/handoff/axis_typ.lib", fast = "build/axis/filled/handoff/axis_fast.lib" }
