@@ -12,14 +12,14 @@ CHECK_STAGE ?= routed
 SIGNOFF_DIR ?= $(BUILD)/signoff
 PARTITIONS   = u_axis0 u_axis1 u_axis2 u_axis3
 
-CHECK_TARGETS += check-flat-timing check-clocks check-scan check-xcheck check-ir check-route-overflow
+CHECK_TARGETS += check-flat-timing check-flat-timing-fill check-clocks check-scan check-xcheck check-ir check-route-overflow
 
-.PHONY: checks check-bad check-flat-timing check-clocks check-scan check-scan-axis \
+.PHONY: checks check-bad check-flat-timing check-flat-timing-fill check-flat-timing-fill-bad check-clocks check-scan check-scan-axis \
         check-scan-phase_meter check-xcheck check-ir check-ir-analog check-ir-digital \
         check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad \
         check-views-bad check-route-overflow check-route-overflow-bad
 
-checks: check-flat-timing check-clocks check-scan check-xcheck check-ir check-route-overflow
+checks: check-flat-timing check-flat-timing-fill check-clocks check-scan check-xcheck check-ir check-route-overflow
 
 # ------------------------------------------------------------------
 # Views of both levels
@@ -109,6 +109,25 @@ check-flat-timing: $(CHECK_INPUTS)
 
 check-flat-timing-bad: $(CHECK_INPUTS)
 	$(call check_miss,flat_timing,$(flat_timing) --out $(CHECK_DIR)/bad/flat_timing \
+	  --sdc func=tests/cases/checks/flat_timing_tight.sdc)
+
+# Flat timing with metal fill
+# Sign-off's extraction leaves metal fill out (its SPEF is the same with
+# and without the fill), so this run reads each level's hand-off netlist
+# with the layout tool's extraction, which counts the fill.
+flat_timing_fill = $(PYTHON) scripts/flat_timing.py --timer '$(CHECK_TIMER)' \
+  --top phase_meter --partitions $(PARTITIONS) \
+  --netlist $(HANDOFF_FROM_axis)/axis.v --netlist $(HANDOFF_FROM_phase_meter)/phase_meter.v \
+  $(addprefix --lef ,$(CHECK_LEFS)) \
+  $(foreach c,slow fast,$(addprefix --lib $(c)=,$(CHECK_LIBS_$(c))) \
+    --top-spef $(c)=$(HANDOFF_FROM_phase_meter)/phase_meter.spef --partition-spef $(c)=$(HANDOFF_FROM_axis)/axis.spef)
+
+check-flat-timing-fill:
+	$(call check_run,flat_timing_fill,$(flat_timing_fill) --out $(CHECK_DIR)/flat_timing_fill \
+	  --sdc func=constraints/phase_meter.func.sdc --sdc shift=constraints/phase_meter.shift.sdc)
+
+check-flat-timing-fill-bad:
+	$(call check_miss,flat_timing_fill,$(flat_timing_fill) --out $(CHECK_DIR)/bad/flat_timing_fill \
 	  --sdc func=tests/cases/checks/flat_timing_tight.sdc)
 
 # ------------------------------------------------------------------
@@ -263,6 +282,6 @@ check-route-overflow-bad:
 # ------------------------------------------------------------------
 # Every check on a bad input
 # ------------------------------------------------------------------
-check-bad: check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad check-route-overflow-bad \
+check-bad: check-flat-timing-bad check-flat-timing-fill-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad check-route-overflow-bad \
            check-views-bad
 
