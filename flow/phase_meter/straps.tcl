@@ -160,8 +160,31 @@ puts "FIGURE converter_strap_pins_split $split_pins"
 # Metal fill
 # ------------------------------------------------------------------
 # On every layer outside the macros, and on TopMetal2 over the
-# partitions between the straps.
+# partitions between the straps. The converter and its keep-out ring
+# get none, as they get no signal wire.
 source flow/common/metal_fill.tcl
+
+set ring      [$block micronsToDbu 30.0]
+set converter [[$block findInst u_converter] getBBox]
+set quiet_x0  [expr { [$converter xMin] - $ring }]
+set quiet_y0  [expr { [$converter yMin] - $ring }]
+set quiet_x1  [expr { [$converter xMax] + $ring }]
+set quiet_y1  [expr { [$converter yMax] + $ring }]
+set quiet 0
+set kept  {}
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    if { [$rect xMin] < $quiet_x1 && [$rect xMax] > $quiet_x0 && [$rect yMin] < $quiet_y1 && [$rect yMax] > $quiet_y0 } {
+        odb::dbFill_destroy $fill
+        incr quiet
+    } else {
+        dict incr kept [[$fill getTechLayer] getName]
+    }
+}
+puts "FIGURE fill_removed_at_converter $quiet"
+dict for {layer count} $kept {
+    puts "FIGURE fill_shapes_kept_$layer $count"
+}
 
 write_db  $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
