@@ -553,8 +553,8 @@ check-floorplan-bad:
 # ------------------------------------------------------------------
 pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).png)
 
-$(BUILD)/axis/axis.png: $(BUILD)/axis/final.done
-	$(call picture,$(BUILD)/axis/final/axis.def,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(AXIS_LEFS),2.0)
+$(BUILD)/axis/axis.png: $(BUILD)/axis/fill.done
+	$(call picture,$(AXIS_FILLED)/axis.def,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(AXIS_LEFS),2.0)
 
 $(BUILD)/phase_meter/phase_meter.png: $(BUILD)/phase_meter/straps.done
 	$(call picture,$(TOP_FINAL)/phase_meter.def,$@,$(STDCELL_DIR)/lef/sg13g2_tech.lef $(TOP_LEFS),5.0)
