@@ -26,15 +26,16 @@ gds   = "$layout/straps/phase_meter.gds"
 # The ECO draws the TopMetal2 supply straps and their pin shapes out to
 # the die edge, splits the converter's TopMetal1 supply straps and
 # their pins in two, and adds metal fill on Metal1 through TopMetal2.
-# Every metal layer may therefore differ, and the goals below hold the
-# wires: only VDD, VSS and VDDA may be redrawn. The vias, the cells and
-# their fill cells, the signal pins and the outline stay as the final
-# layout holds them.
+# Every metal layer may therefore differ, and so may TopVia2, which
+# loses the VSS join's vias that fell in the gaps between the legs. The
+# goals below hold the wires: only VDD, VSS and VDDA may be redrawn. The
+# other vias, the cells and their fill cells, the signal pins and the
+# outline stay as the final layout holds them.
 [frozen]
 start  = "$layout/final/phase_meter.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order",
           "outline"]
-layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1"]
 
 [[goal]]
 figure = "cells_added"
@@ -52,11 +53,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The figure counts the supply nets: VDD, VSS and VDDA are the three that
-# the ECO redraws. No signal net may change.
+# The figure counts each redrawn supply net and the fill shapes as one
+# net of their own: VDD, VSS, VDDA and the fill make four. No signal net
+# may change.
 [[goal]]
 figure = "nets_rerouted"
-max    = 3
+max    = 4
 
 # ------------------------------------------------------------------
 # Partition

@@ -103,6 +103,7 @@ proc split_span { box } {
 }
 
 set split 0
+set gaps  {}
 foreach name {VDDA VSS} {
     set net [$block findNet $name]
     foreach swire [$net getSWires] {
@@ -121,7 +122,29 @@ foreach name {VDDA VSS} {
             foreach leg $legs {
                 odb::dbSBox_create $swire $top_metal1 [lindex $leg 0] $y1 [lindex $leg 1] $y2 $shape
             }
+            lappend gaps [list $name [lindex [lindex $legs 0] 1] $y1 [lindex [lindex $legs 1] 0] $y2]
             incr split
+        }
+    }
+}
+
+# Vias in the gaps
+# The VSS join across the converter's ring lands on the VSS straps with
+# an array of TopVia2 at a 2 um pitch, whose TopMetal1 pads stand 0.1 um
+# apart. Those that fell in the gap between two legs would be left as a
+# row of pads there, so they are removed; the rest still join each leg.
+set gap_vias 0
+foreach gap $gaps {
+    lassign $gap name gap_x1 gap_y1 gap_x2 gap_y2
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if { ![$box isVia] } {
+                continue
+            }
+            if { [$box xMax] > $gap_x1 && [$box xMin] < $gap_x2 && [$box yMax] > $gap_y1 && [$box yMin] < $gap_y2 } {
+                odb::dbSBox_destroy $box
+                incr gap_vias
+            }
         }
     }
 }
@@ -154,6 +177,7 @@ foreach name {VDDA VSS} {
 }
 
 puts "FIGURE converter_straps_split $split"
+puts "FIGURE converter_gap_vias_removed $gap_vias"
 puts "FIGURE converter_strap_pins_split $split_pins"
 
 # ------------------------------------------------------------------
