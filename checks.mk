@@ -12,14 +12,17 @@ CHECK_STAGE ?= routed
 SIGNOFF_DIR ?= $(BUILD)/signoff
 PARTITIONS   = u_axis0 u_axis1 u_axis2 u_axis3
 
-CHECK_TARGETS += check-flat-timing check-flat-timing-fill check-clocks check-scan check-xcheck check-ir check-route-overflow
+CHECK_TARGETS += check-flat-timing check-flat-timing-fill check-clocks check-scan check-xcheck check-ir check-route-overflow \
+                 check-kit-offgrid
 
-.PHONY: checks check-bad check-flat-timing check-flat-timing-fill check-flat-timing-fill-bad check-clocks check-scan check-scan-axis \
+.PHONY: checks check-bad check-flat-timing check-flat-timing-fill check-flat-timing-fill-bad check-clocks \
+        check-kit-offgrid check-kit-offgrid-bad check-scan check-scan-axis \
         check-scan-phase_meter check-xcheck check-ir check-ir-analog check-ir-digital \
         check-flat-timing-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad \
         check-views-bad check-route-overflow check-route-overflow-bad
 
-checks: check-flat-timing check-flat-timing-fill check-clocks check-scan check-xcheck check-ir check-route-overflow
+checks: check-flat-timing check-flat-timing-fill check-clocks check-scan check-xcheck check-ir check-route-overflow \
+        check-kit-offgrid
 
 # ------------------------------------------------------------------
 # Views of both levels
@@ -283,5 +286,23 @@ check-route-overflow-bad:
 # Every check on a bad input
 # ------------------------------------------------------------------
 check-bad: check-flat-timing-bad check-flat-timing-fill-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad check-route-overflow-bad \
-           check-views-bad
+           check-views-bad \
+           check-kit-offgrid-bad
 
+# ------------------------------------------------------------------
+# Metal1 pin grid outside the kit's memories
+# ------------------------------------------------------------------
+# Stands in for the deck's metal1_pin_Offgrid rule at the top, where
+# the deck also counts the kit memories inside each partition once the
+# partition's own run does not pass.
+CHECK_TOP_GDS ?= $(HANDOFF_FROM_phase_meter)/phase_meter.gds
+
+check-kit-offgrid:
+	$(call check_run,kit_offgrid,$(PYTHON) scripts/check_kit_offgrid.py \
+	  --gds $(CHECK_TOP_GDS) --top phase_meter)
+
+check-kit-offgrid-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	$(PYTHON) tests/cases/checks/make_offgrid_bad.py $(CHECK_DIR)/bad/offgrid.gds
+	$(call check_miss,kit_offgrid,$(PYTHON) scripts/check_kit_offgrid.py \
+	  --gds $(CHECK_DIR)/bad/offgrid.gds --top phase_meter)

@@ -698,6 +698,9 @@ are given in the specification, section 15.4.
    flat timing              both levels together with extracted parasitics,  ``scripts/flat_timing.py``    ``check-flat-timing``
                             the converter interface and the partition
                             budgets (R8)
+   flat timing with fill    the same, with the hand-off netlists and the     ``scripts/flat_timing.py``    ``check-flat-timing-fill``
+                            layout tool's extraction, which counts the
+                            metal fill that sign-off's leaves out
    scan shift               shift through every chain of the final           ``scripts/scan_shift.py``     ``check-scan``
                             netlists, across the partitions (R4)
    four-state run           no unknown control output after reset            ``scripts/xcheck.py``         ``check-xcheck``
@@ -722,6 +725,8 @@ The bad inputs are listed below.
    ======================  ===================================================================
    flat timing             the functional SDC with 3.0 ns of setup uncertainty, which leaves
                            boundary setup short by 2.39 ns at the slow corner
+   flat timing with fill   the same SDC on the filled layouts, which leaves boundary setup
+                           short by 1.65 ns at the slow corner
    scan shift              a cut scan input, a scan enable tied low, and ``test_mode`` held
                            low while shifting, which lets a partition's reset register clear
                            its chains
