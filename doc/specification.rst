@@ -706,20 +706,20 @@ converter's two VDDA pins on its south edge. Its limit is 2% at 45 mA,
 but the top's single drop limit of 1.5% applies to all rails, so the
 path may have at most 18 mV / 45 mA = 0.40 ohm. At 0.021 ohm per square
 on TopMetal1, a strap of length L must be at least 0.021 / 0.40 = 0.053
-times L wide, and at least 30 um. The current density limit of
-TopMetal1 (15 mA per um) would allow a 3 um strap.
+times L wide, which is 2.5 um for the 47.80 um from the die edge to the
+converter's pins.
 
-Each VDDA pin and each of the converter's VSS pins gets a strap as wide
-as the pin, 40 um, from a supply pin on the die edge straight up to the
-pin's top edge at y = 47.80 um. At 22.5 mA into each VDDA pin, the
-project's rail-drop check gives 0.0219 ohm and 0.494 mV (0.041%) on the
-final layout of route-top-10, and sign-off's static drop analysis of
-the same layout gives 0.517 mV (0.043%) in run signoff-top-4. Pins on
-the converter's far side would have needed about 390 um of strap, which
-at 20 um wide has 0.41 ohm and drops 18.4 mV (1.54%). The kit's slit
-rule for TopMetal1 wants slits in metal over 30 um wide in both
-directions, which these straps lack (run record of release-1.1), so
-two straps of at most 30 um each would serve each pin.
+Each VDDA pin and each of the converter's VSS pins is fed by two
+TopMetal1 legs, 18 um wide and 4 um apart, from supply pins on the die
+edge straight up to the pin's top edge at y = 47.80 um. The kit wants
+slits in TopMetal1 over 30 um wide in both directions, so a single
+strap as wide as the 40 um pin is not allowed. The legs meet on the
+converter's pin, which is 10 um high. At 22.5 mA into each VDDA pin,
+the project's rail-drop check, which counts one leg only, gives
+0.0488 ohm and 1.10 mV (0.091%) in run release-1.2; both legs together
+halve that. The current density limit of TopMetal1 (15 mA per um)
+would allow a 3 um leg. Pins on the converter's far side would have needed about 390 um
+of strap, which at 20 um wide has 0.41 ohm and drops 18.4 mV (1.54%).
 
 14 Timing budgets
 =================

@@ -711,6 +711,9 @@ are given in the specification, section 15.4.
    global-route overflow    no gcell edge over capacity after the last       ``tools/route_overflow.py``   ``check-route-overflow``
                             global route of each level's route stage and
                             of its ECO
+   kit memory pin grid      no off-grid Metal1 pin vertex outside the kit's  ``scripts/check_kit_offgrid.  ``check-kit-offgrid``
+                            memories, in place of the deck's rule at the     py``
+                            top (signoff/pending)
    hand-off views           each view read back by the program that          ``scripts/check_views.*``     ``check-views``
                             integration uses, and the SDC with nothing but
                             the views
@@ -737,6 +740,8 @@ The bad inputs are listed below.
    skew across the levels  a placed design, whose clock is timed as propagated with no tree
    global-route overflow   the top's route-stage log with an overflow message planted after
                            its last incremental route
+   kit memory pin grid     a small layout with one Metal1 pin box 1 nm off the grid beside a
+                           stand-in kit memory cell
    hand-off views          the top's GDS with the converter stub emptied, its slow Liberty
                            cut short, and its SDC sourcing the sign-off helper again
    ======================  ===================================================================
