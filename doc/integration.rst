@@ -9,7 +9,7 @@ Libbycreek-PM integration notes
 1 Design
 ========
 
-Libbycreek-PM is released to chip integration as version 1.1. The block
+Libbycreek-PM is released to chip integration as version 1.2. The block
 ``phase_meter`` measures four interferometer axes at 133.33 MHz and
 reports one 64-bit position word for each axis at each position strobe.
 The stage controller chip places three blocks for its twelve axes. Each
@@ -23,12 +23,14 @@ position words are specified in the Libbycreek-PM interface document.
 
 Every figure below names the run that made it, as the runs are named
 in the run table of the repository. The block's layouts are those of
-route-axis-4 (the partition) and straps-1 (the top). Straps-1 is a
-metal-only ECO on the top's final layout of route-top-12, which was
-released as version 1.0. It draws the TopMetal2 supply straps out to
-the die edge and changes nothing else (section 2.4). Both levels were
-signed off under the release bars in run release-1.1, a clean build of
-the release commit.
+fill-axis-1 (the partition) and straps-2 (the top). Both are metal-only
+ECOs on the final layouts of route-axis-4 and route-top-12, which were
+released as version 1.0. Fill-axis-1 adds metal fill to the partition.
+Straps-2 draws the TopMetal2 supply straps out to the die edge, as
+release 1.1 did, splits the converter's TopMetal1 supply straps in two
+and adds metal fill (section 2.4). Both levels were signed off under the
+release bars in run release-1.2, a clean build of the release commit,
+with the density items of section 10.2 open.
 
 Figures marked *hand-off check of route-top-12* were measured on the
 final layouts of route-top-12 and route-axis-4 before the ECO, and
@@ -66,7 +68,7 @@ the converter's views because both the netlist and the GDS hold it.
    File                             Content                                               Corner or mode
    ===============================  ====================================================  ========================
    ``phase_meter.gds``              layout with the partitions, the PDK's SRAMs, the      none
-                                    converter stub and the fill cells merged
+                                    converter stub, the fill cells and metal fill
    ``phase_meter.lef``              abstract: outline, pins, obstructions                 none
    ``phase_meter_slow.lib``         timing model                                          slow, 1.08 V, 125 C
    ``phase_meter_typ.lib``          timing model                                          typical, 1.20 V, 25 C
@@ -169,30 +171,30 @@ that integration would use. The checks are listed below.
                                                    its edge
    ======================  ======================  ===============================================================
 
-The hand-off check of straps-1 passed every item. Its results for the
+The hand-off check of straps-2 passed every item. Its results for the
 block are given below.
 
-.. table:: Read-back results of the block, hand-off check of straps-1
+.. table:: Read-back results of the block, hand-off check of straps-2
 
    ==============================  ============================================================
    View                            Result
    ==============================  ============================================================
-   ``phase_meter.gds``             407 cells, 56 masters of the netlist drawn, 8 empty cells,
+   ``phase_meter.gds``             434 cells, 56 masters of the netlist drawn, 8 empty cells,
                                    each empty in the PDK's SRAM layout, extent 3,738.24 x
                                    2,339.82 um
    ``phase_meter.lef`` and         160 signal pins, supplies VDD, VDDA and VSS, three
    ``phase_meter_*.lib``           instances linked and timed at every corner, 76 straps in
                                    89 pin shapes, each reaching its die edge
-   ``phase_meter.func.sdc``        setup +0.5069 ns slow, +0.8027 ns fast, hold +0.1445 ns
-                                   slow, +0.0277 ns fast, equal to the project's SDC, and
+   ``phase_meter.func.sdc``        setup +0.5032 ns slow, +0.8014 ns fast, hold +0.1467 ns
+                                   slow, +0.0286 ns fast, equal to the project's SDC, and
                                    OpenSTA within 0.1 ps
-   ``phase_meter.shift.sdc``       setup +0.5069 ns slow, +0.8027 ns fast, hold +0.1446 ns
-                                   slow, +0.0277 ns fast, equal, and OpenSTA within 0.1 ps
+   ``phase_meter.shift.sdc``       setup +0.5032 ns slow, +0.8014 ns fast, hold +0.1468 ns
+                                   slow, +0.0286 ns fast, equal, and OpenSTA within 0.1 ps
    ``phase_meter.v``,              17,559 instances of 56 masters as in the DEF, 1,180 of
    ``phase_meter.lvs.v``,          them antenna diodes, 936,532 fill cells left out, 163
    ``phase_meter.cdl``             ports in order, 17,027 nets as in the DEF
-   ``axis.*``                      27,985 instances of 54 masters, 16 diodes, every SDC
-                                   within 0.3 ps in OpenSTA
+   ``axis.*``                      343 cells in the GDS, 27,985 instances of 54 masters,
+                                   16 diodes, every SDC within 0.3 ps in OpenSTA
    ==============================  ============================================================
 
 The worst setup check of both modes is the 1.0 ns bound from
@@ -239,13 +241,13 @@ times both levels and modes in OpenSTA 3.1.0, one corner a session,
 and fails where a slack is more than 5 ps from the figure in the head
 of the SDC. The block's func SDC gives the slacks below.
 
-.. table:: Func SDC of the block in two timers, hand-off check of straps-1
+.. table:: Func SDC of the block in two timers, hand-off check of straps-2
 
    =============  ==========  =========  ==========  =========
    Timer          Setup slow  Hold slow  Setup fast  Hold fast
    =============  ==========  =========  ==========  =========
-   OpenSTA 3.1.0  +0.507 ns   +0.144 ns  +0.803 ns   +0.028 ns
-   layout tool    +0.507 ns   +0.145 ns  +0.803 ns   +0.028 ns
+   OpenSTA 3.1.0  +0.503 ns   +0.147 ns  +0.801 ns   +0.029 ns
+   layout tool    +0.503 ns   +0.147 ns  +0.801 ns   +0.029 ns
    =============  ==========  =========  ==========  =========
 
 Sign-off times the project's SDC, whose outputs keep their reference
@@ -258,31 +260,41 @@ block's reference pin, beyond the 0.05 ns of hold uncertainty, with no
 delay outside the block. The slack of +0.090 ns that sign-off gives the
 top lies on a path between registers.
 
-2.4 Supply strap ECO
---------------------
+2.4 Layout ECOs
+---------------
 
-Release 1.1 differs from release 1.0 only in the top's TopMetal2 supply
-straps. ``flow/phase_meter/straps.tcl`` runs on the final database of
-release 1.0, which ``make`` still builds unchanged, and draws each of
-the 89 strap shapes of VDD and VSS and its pin shape out from the core
-edge to the die edge (section 4.1). The sign-off command's frozen check
-compares the result with the final DEF of release 1.0, with every cell,
-the signal pins, their order, the outline and every layer but TopMetal2
-held. Its figures are listed below.
+Release 1.2 differs from release 1.0 only in metal. ``make`` still
+builds release 1.0's final databases unchanged, and two metal-only ECOs
+run on them:
 
-.. table:: Frozen check of the strap ECO, release-1.1
+* ``make fill-axis`` adds metal fill to the partition on Metal1 to
+  TopMetal1 (``flow/axis/fill.tcl``, fill-axis-1). The top's own layout
+  still reads release 1.0's partition views, and everything that the
+  partition hands off comes from the filled layout.
+* ``make straps`` draws each of the 89 TopMetal2 strap shapes of VDD and
+  VSS and its pin shape out to the die edge (as in release 1.1), splits
+  each of the four 40 um TopMetal1 straps from the south VDDA and VSS
+  pins into two 18 um legs with their pin shapes, and adds metal fill
+  on Metal1 to TopMetal2 (``flow/phase_meter/straps.tcl``, straps-2).
+  Its GDS merges the filled partition.
 
-   ==============  =====  ====================================================
-   Figure          Value  Goal
-   ==============  =====  ====================================================
-   cells_added     0      0
-   cells_removed   0      0
-   cells_resized   0      0
-   cells_moved     0      0
-   nets_rerouted   2      2, because the figure counts VDD and VSS themselves
-   ==============  =====  ====================================================
+The sign-off command's frozen check compares each result with the
+final DEF of release 1.0. Both keep every cell and fill cell, the
+signal pins, their order, the outline and every via layer; the metal
+layers, which carry the fill, are held by the figures below.
 
-The partition's layout is not changed by the ECO.
+.. table:: Frozen checks of the ECOs, release-1.2
+
+   ==============  =========  ==========  ==============================================
+   Figure          Partition  Top         Goal
+   ==============  =========  ==========  ==============================================
+   cells_added     0          0           0
+   cells_removed   0          0           0
+   cells_resized   0          0           0
+   cells_moved     0          0           0
+   nets_rerouted   1          4           1 and 4: the figure counts the fill as one
+                                          net, and at the top VDD, VSS and VDDA
+   ==============  =========  ==========  ==============================================
 
 3 Outline, pins and routing
 ===========================
@@ -348,7 +360,7 @@ should approach the edge between x = 1,479.12 and 2,259.12 um.
 -------------------
 
 The chip's grid must join the block's grid at the pins listed below
-(abstract of the hand-off check of straps-1). All positions are in
+(abstract of the hand-off check of straps-2). All positions are in
 um from the block's origin.
 
 .. table:: Supply pins
@@ -360,8 +372,10 @@ um from the block's origin.
                              (k = 0 to 37), from x = 0 to 3,738.24
    VSS     TopMetal2  38     horizontal straps 6.00 um wide, centred at y = 52.92 + 60.48 k
                              (k = 0 to 37), from x = 0 to 3,738.24
-   VSS     TopMetal1  2      40 x 2 um on the south edge at x = 1,609.12 and 2,089.12
-   VDDA    TopMetal1  2      40 x 2 um on the south edge at x = 1,689.12 and 2,009.12
+   VSS     TopMetal1  4      18 x 2 um on the south edge from x = 1,609.12, 1,631.12,
+                             2,089.12 and 2,111.12
+   VDDA    TopMetal1  4      18 x 2 um on the south edge from x = 1,689.12, 1,711.12,
+                             2,009.12 and 2,031.12
    ======  =========  =====  ==================================================================
 
 The six lowest VDD straps and the seven lowest VSS straps stop at the
@@ -373,11 +387,14 @@ widths. No layer lies above TopMetal2, so the chip can reach the block's
 grid only there. Release 1.0 ended the straps at the core edge, 9.60 um
 inside the die, with the abstract obstructing TopMetal2 over that gap.
 Release 1.1 draws them out to the die edge by a metal-only ECO on the
-release 1.0 database (straps-1), which changes nothing else, as
-the sign-off command's frozen check shows (section 2.4).
+release 1.0 database (straps-1), and release 1.2 keeps that ECO
+(straps-2, section 2.4).
 
-The south VSS pins and the VDDA pins feed the converter through 40 um
-TopMetal1 straps. The converter's 45 mA returns through a 20 um
+The south VSS pins and the VDDA pins feed the converter through
+TopMetal1 straps, two legs of 18 um with a 4 um gap for each of the
+converter's 40 um pins, since the PDK wants slits in TopMetal1 over
+30 um wide in both directions. Release 1.1 drew one 40 um strap for
+each pin. The chip must join both legs of each pin. The converter's 45 mA returns through a 20 um
 TopMetal2 strap that joins its VSS to the digital grid, so VSS is one
 net (Libbycreek-PM specification, section 13.1). The chip should still join the two south VSS pins, as the
 converter's own return beside VDDA.
@@ -685,19 +702,85 @@ whole block shifts in the same cycle.
 10 Fill and density
 ===================
 
+10.1 Fill
+---------
+
 The GDS holds fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) in
 the free sites of the rows, 5,087 and 931,445 at the top and 6,814 and
-113,244 in each partition (hand-off check of route-top-12). It holds no
-decap cells and no metal fill, and density was not checked at either
-level (release-1.1).
-The converter stub holds its pins alone and fails the PDK's density
-rules on its own (Beat converter data sheet, section 7).
+113,244 in each partition (hand-off check of route-top-12), and no
+decap cells. Since release 1.2 it also holds metal fill, drawn by a
+metal-only ECO at each level (fill-axis-1 and straps-2) and held in the
+DEF as fill, so it is in the hand-off SPEF. The GDS carries it on
+datatype 22 of each metal layer.
 
-The chip's metal fill must therefore cover the block's outline on every
-layer and meet the PDK's density rules there, except over the
-converter. The delivered converter must meet them with its own metal
-and fill. No document of the block allows or forbids fill in the
-converter's keep-out ring, which must be settled with the analog team.
+.. table:: Metal fill shapes
+
+   ==========  =========================  =========
+   Layer       Partition (each)           Top
+   ==========  =========================  =========
+   Metal1      27,294                     219,897
+   Metal2      44,332                     272,745
+   Metal3      36,114                     275,564
+   Metal4      35,139                     251,841
+   Metal5      65,907                     251,070
+   TopMetal1   2,621                      11,513
+   TopMetal2   none                       21,289
+   ==========  =========================  =========
+
+Fill shapes are 1 to 5 um on Metal1 to Metal5 and 5 to 10 um on the
+top metals, at least 0.42 um (partition) or 0.5 um (top) from signal
+wires on Metal2 to Metal4 and 0.6 um elsewhere. No fill lies within
+0.6 um (partition) or 2.0 um (top) of a clock wire on its own layer or
+the layers above and below it, which keeps the partition's insertion
+delay within 14 ps of the unfilled layout. The top fills TopMetal2 over
+the partitions between its straps, and no other layer inside a macro.
+Sign-off's extraction leaves fill out (run record of fill-axis-1), so
+the fill's effect was timed with the layout tool's extraction by
+``make check-flat-timing-fill``, which gives flat setup +0.175 ns and
+hold +0.013 ns across both levels, against +0.247 ns and +0.017 ns
+without fill (fill-axis-1 and straps-2).
+
+10.2 Density
+------------
+
+The PDK's density rules were run at both levels by the sign-off
+command. The block meets every metal rule but in the one window over
+the converter's stub. It misses the rules below, which a metal-only ECO
+on release 1.0's database can't meet.
+
+.. table:: Density rules that the block misses
+
+   =========  ===============================  =============  ==============  =====================
+   Rule       Limit                            Partition      Top             Reason
+   =========  ===============================  =============  ==============  =====================
+   AFil.g     Activ at least 35% of the chip   32.15%         25.69%          filler cells
+   AFil.g2    Activ at least 25% of every      met            15 windows      filler cells
+              800 x 800 um window                             fail
+   TM2.c      TopMetal2 at least 25% of the    0%             43.50% (met)    the top's layer
+              chip
+   M2Fil.h    Metal2 to Metal5 at least 25%    met            1 window fails  the converter's stub
+   to M5Fil.h of every 800 x 800 um window                                    and ring
+   =========  ===============================  =============  ==============  =====================
+
+The free sites of the rows hold ``sg13g2_fill_2``, whose well ties and
+dummy Activ give about 21% Activ and leave no space for Activ fill at
+the 1.1 um the PDK asks from other Activ. The top's rows south of the
+partitions (y = 0 to 1,145 um) are mostly such cells, so every window
+over that band reads 15 to 25% Activ. Only a layout whose free area
+holds Activ and GatPoly fill shapes in place of those filler cells, or
+a smaller core, can meet AFil.g2 there, and that changes the cells of
+release 1.0's database. The chip must otherwise bring its own Activ to
+35% of the die with the block's 25.69% counted. TM2.c is met at the
+top, which draws its straps and fill on TopMetal2 over the partitions.
+
+The converter stub holds its pins alone and fails the PDK's density
+rules on its own (Beat converter data sheet, section 7). The delivered
+converter must meet them with its own metal and fill. The block draws
+no fill over the converter or in its 30 um keep-out ring, which gets no
+signal wire either, so the window from x = 1,600 to 2,400 um and y = 0
+to 800 um, which holds most of both, reads under 25% on Metal2 to
+Metal5. The delivered converter's metal counts there. No document of the block allows or forbids fill
+there, which must be settled with the analog team.
 
 11 Estimates
 ============
@@ -733,41 +816,48 @@ converter data sheet, and these figures measured again with its views.
 
 The items below were not measured or are left open:
 
+* The PDK's Activ density rules are not met: AFil.g at both levels
+  (32.15% and 25.69% against 35%) and AFil.g2 in 15 windows of the top,
+  and the partition misses TM2.c on its own (section 10.2). They stand
+  open in the sign-off configurations' pending list, so the release
+  run's verdict is not a pass. Meeting them needs Activ and GatPoly fill
+  shapes in place of the filler cells of the rows' free sites, which
+  release 1.0's frozen database keeps.
+* Of the kit's six decks of extra rules at the top, the latch-up deck
+  of LU.c and LU.c1 did not end within a session: its time grows with
+  about the square of a row's length, since the filler cells of a row
+  merge with the rows' ties into one Activ polygon, and a run of it on
+  the top is estimated at about 12 hours. The front-end deck ran out of
+  memory on a shared machine. Their results, and each deck's times and
+  markers, are in the record of run release-1.2, section 3.
+* Sign-off's extraction leaves the metal fill out. Its timing figures
+  are those of the layout without fill, and the fill's effect was timed
+  with the layout tool's extraction only (section 10.1). The hand-off
+  SPEF is the router's extraction, with fill.
 * The current of the digital rails is derived from the workload power
   and was not measured at the pins.
-* Flat hold at the position outputs is met by 19 ps in release-1.1,
-  and that margin rests on the partition register that the port
-  budgets take as their reference (run record of route-top-12). Read
+* Flat hold at the position outputs is met by 13 ps with the fill extracted
+  (19 ps without it). Read
   as data checks against the reference pin, ``pos_data`` holds by
-  +0.025 ns (section 2.3), while sign-off, which reads the project's
-  output delays on the data's side, reports about +0.12 ns there. The
-  project's SDC was left as it is, because it builds release 1.0's
-  database.
+  +0.025 ns without fill (section 2.3), while sign-off, which reads the
+  project's output delays on the data's side, reports about +0.12 ns
+  there. The project's SDC was left as it is, because it builds release
+  1.0's database.
 * The arrivals at the partitions' port registers and the converter's
   capture slacks were taken from the timing of each level on its own,
   with the router's extraction, and not from flat timing.
-* The hand-off SPEF is the router's extraction. No hand-off view
-  carries sign-off's extraction.
-* The block's GDS was not compared with ``phase_meter.cdl`` by LVS,
-  because the run did not finish within 75 minutes. The partition's
-  matches ``axis.cdl`` with the SRAMs compared at their pins only
-  (section 2.1), and the converter's CDL holds its pins only.
+* The kit's LVS of the top's GDS against ``phase_meter.cdl`` has not
+  ended on this machine: a flat run of the whole top ran out of memory,
+  so the hand-off netlist of the top is compared with its layout only
+  through the partition's LVS, which matched, and the read-back of
+  section 2.2.
 * OpenSTA and the layout tool agree within 0.3 ps on the worst slacks,
   but some other endpoints differ by more, up to 50 ps of hold where a
   gate's inputs switch together, which the layout tool times faster, and
   up to 8.7 ps of setup behind an SRAM output into a heavy load. None of
   them is a worst slack, and the read-back fails if one becomes it.
-* The top's DRC with the kit's extra rules, run once on the ECO'd GDS,
-  found 4 markers of rule Slt.c.TM1 (TopMetal1 wider than 30 um in both
-  directions without slits), one on each of the 40 um TopMetal1 straps
-  that join the south VDDA and VSS pins to the converter, at x =
-  1,609.12, 1,689.12, 2,009.12 and 2,089.12 um from y = 0 to 47.80 um
-  (run record of release-1.1). They stand open in this release, whose
-  ECO may change TopMetal2 only. Two of the six decks of extra rules,
-  the front-end layers' and the latch-up rules', had not ended after
-  four and a half hours and have no result.
-* Density of the block and of the converter was not checked, and fill
-  in the converter's ring is not settled.
+* Fill in the converter's ring is not settled, and the converter stub
+  fails the density rules on its own.
 * No chip with three blocks was built or timed. The read-back links
   three instances of the views but checks no chip-level path, and no
   chip grid was joined to the straps.
