@@ -828,8 +828,9 @@ The items below were not measured or are left open:
   about the square of a row's length, since the filler cells of a row
   merge with the rows' ties into one Activ polygon, and a run of it on
   the top is estimated at about 12 hours. The front-end deck ran out of
-  memory on a shared machine. Their results, and each deck's times and
-  markers, are in the record of run release-1.2, section 3.
+  memory on a shared machine, and had not ended after two hours alone
+  on it. The other four decks found no marker. Each deck's times and
+  markers are in the record of run release-1.2, section 3.
 * Sign-off's extraction leaves the metal fill out. Its timing figures
   are those of the layout without fill, and the fill's effect was timed
   with the layout tool's extraction only (section 10.1). The hand-off

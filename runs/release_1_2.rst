@@ -158,11 +158,38 @@ twice:
   stopped after 4 h 40 min. The times below are from that run, and
   include the wait for a share of the machine.
 * A run on this release's own GDS (``build/phase_meter/straps``) alone
-  on the machine, from 14:15:46 UTC: it had not ended when this
-  record was written, and its decks' results are given below as they
-  stood then.
+  on the machine, from 14:15:46 UTC: its decks ran side by side
+  (``-j 8``), and the table below gives each deck's time from its log
+  and its markers from its marker file, as they stood at 16:40 UTC.
+  Two decks had not ended then, and the run was stopped before the end
+  of the session, so it gave no verdict.
 
-(The table of this run follows in the next revision of this record.)
+.. table:: Decks at the top, release GDS, alone on the machine
+
+   ==================================  ==============  ==============================================
+   Deck                                Time            Markers
+   ==================================  ==============  ==============================================
+   main rules, back end                971 s           3,072 metal1_pin_Offgrid (open, 'tool:');
+                                                       no TM1.b
+   main rules, front end               1,246 s         0
+   wells                               948 s           0
+   density                             1,260 s         20: AFil.g, AFil.g2 (15), M2Fil.h to
+                                                       M5Fil.h (1 each), all open
+   extra: front-end rules             none            not ended after 2 h 19 min (9.1 GB), stopped
+   extra: LU.a                         2,410 s         0
+   extra: LU.d                         1,969 s         0
+   extra: LU.d1                        2,323 s         0
+   extra: LU.c and LU.c1               none            not ended after 2 h 19 min, stopped
+   extra: back-end rules               1,118 s         0
+   ==================================  ==============  ==============================================
+
+The deck of extra rules on the front-end layers has no result in
+either run: in the first it ran out of memory on the shared machine,
+and in the second, alone, it held 9.1 GB and had not ended after two
+hours. Its log is written only at the end, so how far it got is not
+known. Its clips of section 6 of ``runs/fill_1.rst`` (72 s for 300 um,
+167 s for 600 um) grow more slowly than the latch-up deck's, so it may
+end within a session started early, but this was not shown.
 
 .. table:: Decks of extra rules at the top, working run on straps-2
 
@@ -176,12 +203,12 @@ twice:
    wells                                         0
    density                                       20: AFil.g, AFil.g2 (15), M2Fil.h to
                                                  M5Fil.h (1 each), all open
-   extra: front-end rules (181)        none      stopped by the machine's memory limit
+   extra: front-end rules             none      stopped by the machine's memory limit
    extra: LU.a                         5,741 s   0
    extra: LU.d                         5,539 s   0
    extra: LU.d1                        5,039 s   0
    extra: LU.c and LU.c1               none      still running after 4 h 27 min, stopped
-   extra: back-end rules (90)          2,874 s   0
+   extra: back-end rules               2,874 s   0
    ==================================  ========  ==========================================
 
 The latch-up deck of LU.c and LU.c1 can't end within a session on the
@@ -273,7 +300,8 @@ sessions, the fill-aware flat timing and the off-grid check included.
 
 * The latch-up deck of LU.c and LU.c1 at the top: not ended in either
   run of section 3.1; about 12 hours estimated.
-* The front-end deck of extra rules at the top: see section 3.1.
+* The front-end deck of extra rules at the top: not ended in either run
+  of section 3.1.
 * The kit's LVS of ``phase_meter.cdl`` against the top's GDS: not
   ended (section 4).
 * ``make check-bad``: not run in this session.
