@@ -17,16 +17,25 @@ gds   = "$layout/filled/axis.gds"
 density = true
 
 # ------------------------------------------------------------------
-# Metal fill on the final layout
+# Decap cells and fill on the final layout
 # ------------------------------------------------------------------
-# Fill is added to Metal1 through TopMetal1, so those layers may
-# differ, and the goals below hold every wire. The vias, the cells and
-# every pin stay as the final layout holds them.
+# Fill is added to Metal1 through TopMetal2, so those layers may
+# differ, and the goals below hold every wire. The vias, the logic
+# cells and every pin stay as the final layout holds them.
+#
+# The rows' free sites change from plain filler cells to decap cells,
+# which is not a metal-only change: the kit's Activ density (AFil.g,
+# 35%) can't be met with the plain fillers, whose Activ is about 21%.
+# Both kinds are physical cells named FILLER_*, without a signal pin,
+# so they are left out of the comparison, and the Activ, GatPoly,
+# Cont and Metal1 that they draw differ on their sites alone.
 [frozen]
 start  = "$layout/final/axis.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order",
           "outline"]
 layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1"]
+except = ["FILLER_*"]
+reason = "the plain filler cells are replaced by decap cells in the same free sites to meet the kit's Activ density"
 
 [[goal]]
 figure = "cells_added"
