@@ -206,7 +206,8 @@ $(BUILD)/%/final.done: $(BUILD)/%/route.done
 # release 1.0 built it and still gives the views that the top's own
 # layout reads. The filled partition is what sign-off judges, what the
 # top's ECO merges and what the partition hands off.
-AXIS_FILL_STAMP := $(call stamp,fill-axis,flow/axis/fill.tcl flow/axis/fill.json flow/common/metal_fill.tcl)
+AXIS_FILL_STAMP := $(call stamp,fill-axis,flow/axis/fill.tcl flow/axis/fill.json flow/common/metal_fill.tcl \
+                     flow/common/decap_fill.tcl)
 AXIS_FILLED      = $(BUILD)/axis/filled
 
 .PHONY: fill-axis
@@ -230,8 +231,9 @@ $(BUILD)/axis/fill.done: $(BUILD)/axis/final.done $(AXIS_FILL_STAMP)
 # ------------------------------------------------------------------
 # A metal-only ECO on the top's final database, which stays as release
 # 1.0 built it. Its result, under straps/, is what the top hands off.
-STRAPS_STAMP := $(call stamp,straps,flow/phase_meter/straps.tcl flow/phase_meter/fill.json \
-                   flow/common/metal_fill.tcl scripts/gds_library_ghosts.py)
+STRAPS_STAMP := $(call stamp,straps,flow/phase_meter/straps.tcl flow/phase_meter/fill.json flow/phase_meter/fill_ring.json \
+                   flow/common/decap_fill.tcl \
+                   flow/common/metal_fill.tcl scripts/gds_library_ghosts.py scripts/activ_fill.py)
 TOP_FINAL     = $(BUILD)/phase_meter/straps
 
 # The ECO's GDS reads the filled partition's own cells from a copy of
@@ -255,7 +257,9 @@ $(BUILD)/phase_meter/straps.done: $(BUILD)/phase_meter/final.done $(BUILD)/axis/
 	$(call layout,phase_meter,do-6_report do-gds,$(LAYOUT_VARIABLES) FLOW_VARIANT=straps \
 	  LEVEL_GDS='$(CONVERTER_GDS) $(STRAPS_AXIS_GDS)',$(BUILD)/phase_meter/straps_final_make.log)
 	mkdir -p $(TOP_FINAL)
-	$(foreach f,odb def v spef gds,cp $(call results,phase_meter,straps)/6_final.$(f) $(TOP_FINAL)/phase_meter.$(f)$(newline))
+	$(foreach f,odb def v spef,cp $(call results,phase_meter,straps)/6_final.$(f) $(TOP_FINAL)/phase_meter.$(f)$(newline))
+	$(PYTHON) scripts/activ_fill.py --gds $(call results,phase_meter,straps)/6_final.gds --macro beat_converter \
+	  --ring 30 --clear 3 --out $(TOP_FINAL)/phase_meter.gds
 	cp $(call results,phase_meter,straps)/6_1_fill.sdc $(TOP_FINAL)/phase_meter.sdc
 	touch $@
 
@@ -297,8 +301,11 @@ $(TOP_FINAL)/handoff/views.done: $(BUILD)/phase_meter/straps.done $(VIEWS_STAMP)
 	$(call write_views,phase_meter,$(TOP_FINAL),$(@D))
 	touch $@
 
-$(AXIS_FILLED)/handoff/views.done: $(BUILD)/axis/fill.done $(VIEWS_STAMP)
+# The partition's TopMetal2 holds fill alone, in lanes between the
+# top's straps, so its abstract blocks those lanes and not the layer.
+$(AXIS_FILLED)/handoff/views.done: $(BUILD)/axis/fill.done $(VIEWS_STAMP) scripts/lef_fill_lanes.py
 	$(call write_views,axis,$(AXIS_FILLED),$(@D))
+	$(PYTHON) scripts/lef_fill_lanes.py --def $(AXIS_FILLED)/axis.def --lef $(@D)/axis.lef --layer TopMetal2
 	touch $@
 
 $(AXIS_VIEWS)/axis.lef: $(AXIS_VIEWS)/views.done

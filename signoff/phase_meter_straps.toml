@@ -29,13 +29,25 @@ gds   = "$layout/straps/phase_meter.gds"
 # Every metal layer may therefore differ, and so may TopVia2, which
 # loses the VSS join's vias that fell in the gaps between the legs. The
 # goals below hold the wires: only VDD, VSS and VDDA may be redrawn. The
-# other vias, the cells and their fill cells, the signal pins and the
-# outline stay as the final layout holds them.
+# other vias, the logic cells, the signal pins and the outline stay as
+# the final layout holds them.
+#
+# The rows' free sites change from plain filler cells to decap cells,
+# which is not a metal-only change: the kit's Activ density (AFil.g,
+# 35% of the die, and AFil.g2, 25% of every 800 um window) can't be met
+# with the plain fillers, whose Activ is about 21%. Both kinds are
+# physical cells named FILLER_*, without a signal pin, so they are left
+# out of the comparison, and the Activ, GatPoly, Cont and Metal1 that
+# they draw differ on their sites alone. The Activ fill in the
+# converter's keep-out ring is drawn in the GDS alone, outside every
+# cell, and the database holds none.
 [frozen]
 start  = "$layout/final/phase_meter.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order",
           "outline"]
 layers = ["Via1", "Via2", "Via3", "Via4", "TopVia1"]
+except = ["FILLER_*"]
+reason = "the plain filler cells are replaced by decap cells in the same free sites to meet the kit's Activ density"
 
 [[goal]]
 figure = "cells_added"

@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------
 # straps.tcl                  Supply straps extended to the die edge
 # ------------------------------------------------------------------
-# A metal-only ECO on the final database. Every TopMetal2 strap of
-# VDD and VSS, and its pin shape, is drawn out from the core edge to
-# the die edge, so that the chip's grid can meet it end-on. Strap ends
-# at the converter's keep-out ring stay where they are. The converter's
-# TopMetal1 supply straps are split in two, and metal fill comes last.
+# An ECO on the final database. Every TopMetal2 strap of VDD and VSS,
+# and its pin shape, is drawn out from the core edge to the die edge,
+# so that the chip's grid can meet it end-on. Strap ends at the
+# converter's keep-out ring stay where they are. The converter's
+# TopMetal1 supply straps are split in two, and decap cells and metal
+# fill come last.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STRAPS_ODB) $::env(STRAPS_SDC)
@@ -181,30 +182,97 @@ puts "FIGURE converter_gap_vias_removed $gap_vias"
 puts "FIGURE converter_strap_pins_split $split_pins"
 
 # ------------------------------------------------------------------
-# Metal fill
+# Decap cells and metal fill
 # ------------------------------------------------------------------
-# On every layer outside the macros, and on TopMetal2 over the
-# partitions between the straps. The converter and its keep-out ring
-# get none, as they get no signal wire.
+# Fill goes on every layer outside the macros, in the converter's
+# keep-out ring too, which bars only cells and signal wires. The
+# converter's own outline gets none, with 3 um kept clear for the
+# delivered macro's edge metal. The partitions bring their own
+# TopMetal2 fill between the straps, so the top's is taken off them.
+source flow/common/decap_fill.tcl
 source flow/common/metal_fill.tcl
 
-set ring      [$block micronsToDbu 30.0]
+# Dense fill in the ring
+# The converter's stub draws no metal, and it covers over a third of
+# the 800 um window above it, so the ring is filled again on Metal1 to
+# Metal5 with 5 um squares to bring that window to the kit's 25%.
 set converter [[$block findInst u_converter] getBBox]
-set quiet_x0  [expr { [$converter xMin] - $ring }]
-set quiet_y0  [expr { [$converter yMin] - $ring }]
-set quiet_x1  [expr { [$converter xMax] + $ring }]
-set quiet_y1  [expr { [$converter yMax] + $ring }]
+set ring      [$block micronsToDbu 30.0]
+set ring_x0   [expr { [$converter xMin] - $ring }]
+set ring_y0   [expr { max([$converter yMin] - $ring, [[$block getCoreArea] yMin]) }]
+set ring_x1   [expr { [$converter xMax] + $ring }]
+set ring_y1   [expr { [$converter yMax] + $ring }]
+set lower_layers {}
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    lappend lower_layers [[ord::get_db_tech] findLayer $name]
+}
+set ring_cleared 0
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    if { [$fill getTechLayer] in $lower_layers && [$rect xMin] >= $ring_x0 && [$rect xMax] <= $ring_x1 \
+             && [$rect yMin] >= $ring_y0 && [$rect yMax] <= $ring_y1 } {
+        odb::dbFill_destroy $fill
+        incr ring_cleared
+    }
+}
+density_fill -rules flow/phase_meter/fill_ring.json -area [list \
+    [ord::dbu_to_microns $ring_x0] [ord::dbu_to_microns $ring_y0] \
+    [ord::dbu_to_microns $ring_x1] [ord::dbu_to_microns $ring_y1]]
+set ring_at_clock 0
+foreach fill [$block getFills] {
+    set rect  [$fill getRect]
+    set layer [$fill getTechLayer]
+    if { [$rect xMin] >= $ring_x0 && [$rect xMax] <= $ring_x1 && [$rect yMin] >= $ring_y0 && [$rect yMax] <= $ring_y1
+             && [in_keep_out [$layer getRoutingLevel] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] } {
+        odb::dbFill_destroy $fill
+        incr ring_at_clock
+    }
+}
+puts "FIGURE fill_ring_cleared $ring_cleared"
+puts "FIGURE fill_ring_removed_at_clock $ring_at_clock"
+
+set tm2_layer [[ord::get_db_tech] findLayer TopMetal2]
+set margin    [$block micronsToDbu 3.0]
+set quiet_x0  [expr { [$converter xMin] - $margin }]
+set quiet_y0  [expr { [$converter yMin] - $margin }]
+set quiet_x1  [expr { [$converter xMax] + $margin }]
+set quiet_y1  [expr { [$converter yMax] + $margin }]
+set partitions {}
+foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "axis" } {
+        set box [$inst getBBox]
+        lappend partitions [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+                                 [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+    }
+}
 set quiet 0
+set over_partitions 0
 set kept  {}
 foreach fill [$block getFills] {
     set rect [$fill getRect]
     if { [$rect xMin] < $quiet_x1 && [$rect xMax] > $quiet_x0 && [$rect yMin] < $quiet_y1 && [$rect yMax] > $quiet_y0 } {
         odb::dbFill_destroy $fill
         incr quiet
-    } else {
-        dict incr kept [[$fill getTechLayer] getName]
+        continue
     }
+    if { [$fill getTechLayer] == $tm2_layer } {
+        set covered 0
+        foreach box $partitions {
+            lassign $box x0 y0 x1 y1
+            if { [$rect xMin] < $x1 && [$rect xMax] > $x0 && [$rect yMin] < $y1 && [$rect yMax] > $y0 } {
+                set covered 1
+                break
+            }
+        }
+        if { $covered } {
+            odb::dbFill_destroy $fill
+            incr over_partitions
+            continue
+        }
+    }
+    dict incr kept [[$fill getTechLayer] getName]
 }
+puts "FIGURE fill_removed_over_partitions $over_partitions"
 puts "FIGURE fill_removed_at_converter $quiet"
 dict for {layer count} $kept {
     puts "FIGURE fill_shapes_kept_$layer $count"
