@@ -23,14 +23,14 @@ position words are specified in the Libbycreek-PM interface document.
 
 Every figure below names the run that made it, as the runs are named
 in the run table of the repository. The block's layouts are those of
-fill-axis-1 (the partition) and straps-2 (the top). Both are metal-only
-ECOs on the final layouts of route-axis-4 and route-top-12, which were
-released as version 1.0. Fill-axis-1 adds metal fill to the partition.
-Straps-2 draws the TopMetal2 supply straps out to the die edge, as
-release 1.1 did, splits the converter's TopMetal1 supply straps in two
-and adds metal fill (section 2.4). Both levels were signed off under the
-release bars in run release-1.2, a clean build of the release commit,
-with the density items of section 10.2 open.
+fill-axis-2 (the partition) and straps-3 (the top). Both are ECOs on the
+final layouts of route-axis-4 and route-top-12, which were released as
+version 1.0. Fill-axis-2 puts decap cells in the partition's free sites
+and adds metal fill. Straps-3 draws the TopMetal2 supply straps out to
+the die edge, as release 1.1 did, splits the converter's TopMetal1
+supply straps in two, puts decap cells in the free sites and adds metal
+fill and Activ fill (section 2.4). Both levels were signed off under the
+release bars in run release-1.2, a clean build of the release commit.
 
 Figures marked *hand-off check of route-top-12* were measured on the
 final layouts of route-top-12 and route-axis-4 before the ECO, and
@@ -68,7 +68,8 @@ the converter's views because both the netlist and the GDS hold it.
    File                             Content                                               Corner or mode
    ===============================  ====================================================  ========================
    ``phase_meter.gds``              layout with the partitions, the PDK's SRAMs, the      none
-                                    converter stub, the fill cells and metal fill
+                                    converter stub, decap and filler cells, metal
+                                    fill and Activ fill
    ``phase_meter.lef``              abstract: outline, pins, obstructions                 none
    ``phase_meter_slow.lib``         timing model                                          slow, 1.08 V, 125 C
    ``phase_meter_typ.lib``          timing model                                          typical, 1.20 V, 25 C
@@ -129,7 +130,9 @@ GDS, because the deck's netlist purge did not finish within 75 minutes
 on the hierarchy as written, and the compare then took 25 minutes. The
 same run on the block did not finish within 75 minutes, so the block's
 top level has not been compared with ``phase_meter.cdl``. These runs
-used scratch scripts that the repository does not hold.
+used scratch scripts that the repository does not hold. The partition
+of release 1.2, whose free sites hold decap cells, was not compared
+again by this deck.
 
 The views that release-1.1 built are listed in its run record with
 their sizes and SHA-256 sums, so that a rebuild can be compared with
@@ -171,30 +174,32 @@ that integration would use. The checks are listed below.
                                                    its edge
    ======================  ======================  ===============================================================
 
-The hand-off check of straps-2 passed every item. Its results for the
+The hand-off check of straps-3 passed every item. Its results for the
 block are given below.
 
-.. table:: Read-back results of the block, hand-off check of straps-2
+.. table:: Read-back results of the block, hand-off check of straps-3
 
    ==============================  ============================================================
    View                            Result
    ==============================  ============================================================
-   ``phase_meter.gds``             434 cells, 56 masters of the netlist drawn, 8 empty cells,
+   ``phase_meter.gds``             436 cells, 58 masters of the netlist drawn, 8 empty cells,
                                    each empty in the PDK's SRAM layout, extent 3,738.24 x
                                    2,339.82 um
    ``phase_meter.lef`` and         160 signal pins, supplies VDD, VDDA and VSS, three
    ``phase_meter_*.lib``           instances linked and timed at every corner, 76 straps in
                                    89 pin shapes, each reaching its die edge
-   ``phase_meter.func.sdc``        setup +0.5032 ns slow, +0.8014 ns fast, hold +0.1467 ns
-                                   slow, +0.0286 ns fast, equal to the project's SDC, and
-                                   OpenSTA within 0.1 ps
-   ``phase_meter.shift.sdc``       setup +0.5032 ns slow, +0.8014 ns fast, hold +0.1468 ns
-                                   slow, +0.0286 ns fast, equal, and OpenSTA within 0.1 ps
-   ``phase_meter.v``,              17,559 instances of 56 masters as in the DEF, 1,180 of
-   ``phase_meter.lvs.v``,          them antenna diodes, 936,532 fill cells left out, 163
-   ``phase_meter.cdl``             ports in order, 17,027 nets as in the DEF
-   ``axis.*``                      343 cells in the GDS, 27,985 instances of 54 masters,
-                                   16 diodes, every SDC within 0.3 ps in OpenSTA
+   ``phase_meter.func.sdc``        setup +0.5013 ns slow, +0.8007 ns fast, hold +0.1276 ns
+                                   slow, +0.0189 ns fast, equal to the project's SDC, and
+                                   OpenSTA within 0.2 ps
+   ``phase_meter.shift.sdc``       setup +0.5013 ns slow, +0.8007 ns fast, hold +0.1277 ns
+                                   slow, +0.0189 ns fast, equal, and OpenSTA within 0.2 ps
+   ``phase_meter.v``,              283,814 instances of 58 masters as in the DEF, 266,255 of
+   ``phase_meter.lvs.v``,          them decap cells and 1,180 antenna diodes, 8,807 filler
+   ``phase_meter.cdl``             cells left out, 163 ports in order, 17,027 nets as in
+                                   the DEF
+   ``axis.*``                      345 cells in the GDS, 60,792 instances of 56 masters,
+                                   32,807 decap cells, 16 diodes, every SDC within 0.4 ps in
+                                   OpenSTA
    ==============================  ============================================================
 
 The worst setup check of both modes is the 1.0 ns bound from
@@ -241,13 +246,13 @@ times both levels and modes in OpenSTA 3.1.0, one corner a session,
 and fails where a slack is more than 5 ps from the figure in the head
 of the SDC. The block's func SDC gives the slacks below.
 
-.. table:: Func SDC of the block in two timers, hand-off check of straps-2
+.. table:: Func SDC of the block in two timers, hand-off check of straps-3
 
    =============  ==========  =========  ==========  =========
    Timer          Setup slow  Hold slow  Setup fast  Hold fast
    =============  ==========  =========  ==========  =========
-   OpenSTA 3.1.0  +0.503 ns   +0.147 ns  +0.801 ns   +0.029 ns
-   layout tool    +0.503 ns   +0.147 ns  +0.801 ns   +0.029 ns
+   OpenSTA 3.1.0  +0.501 ns   +0.128 ns  +0.801 ns   +0.019 ns
+   layout tool    +0.501 ns   +0.128 ns  +0.801 ns   +0.019 ns
    =============  ==========  =========  ==========  =========
 
 Sign-off times the project's SDC, whose outputs keep their reference
@@ -263,25 +268,33 @@ top lies on a path between registers.
 2.4 Layout ECOs
 ---------------
 
-Release 1.2 differs from release 1.0 only in metal. ``make`` still
-builds release 1.0's final databases unchanged, and two metal-only ECOs
-run on them:
+Release 1.2 differs from release 1.0 in metal and in the cells of the
+rows' free sites. ``make`` still builds release 1.0's final databases
+unchanged, and two ECOs run on them:
 
-* ``make fill-axis`` adds metal fill to the partition on Metal1 to
-  TopMetal1 (``flow/axis/fill.tcl``, fill-axis-1). The top's own layout
-  still reads release 1.0's partition views, and everything that the
+* ``make fill-axis`` replaces the partition's filler cells by decap
+  cells in the same free sites, adds metal fill on Metal1 to TopMetal1,
+  and TopMetal2 fill in the lanes between the top's straps
+  (``flow/axis/fill.tcl``, fill-axis-2). The top's own layout still
+  reads release 1.0's partition views, and everything that the
   partition hands off comes from the filled layout.
 * ``make straps`` draws each of the 89 TopMetal2 strap shapes of VDD and
   VSS and its pin shape out to the die edge (as in release 1.1), splits
   each of the four 40 um TopMetal1 straps from the south VDDA and VSS
-  pins into two 18 um legs with their pin shapes, and adds metal fill
-  on Metal1 to TopMetal2 (``flow/phase_meter/straps.tcl``, straps-2).
-  Its GDS merges the filled partition.
+  pins into two 18 um legs with their pin shapes, replaces the filler
+  cells by decap cells, and adds metal fill on Metal1 to TopMetal2 and
+  Activ fill in the converter's keep-out ring
+  (``flow/phase_meter/straps.tcl``, ``scripts/activ_fill.py``,
+  straps-3). Its GDS merges the filled partition.
 
-The sign-off command's frozen check compares each result with the
-final DEF of release 1.0. Both keep every cell and fill cell, the
-signal pins, their order, the outline and every via layer; the metal
-layers, which carry the fill, are held by the figures below.
+The decap cells are not a metal-only change. They are needed for the
+PDK's Activ density (section 10.2). The sign-off command's frozen check
+compares each result with the final DEF of release 1.0. Both keep every
+logic cell, the signal pins, their order, the outline and every via
+layer. The cells named ``FILLER_*``, filler and decap cells without a
+signal pin, are left out of the comparison, so Activ, GatPoly, Cont and
+Metal1 differ on the free sites alone. The metal layers, which carry
+the fill, are held by the figures below.
 
 .. table:: Frozen checks of the ECOs, release-1.2
 
@@ -360,7 +373,7 @@ should approach the edge between x = 1,479.12 and 2,259.12 um.
 -------------------
 
 The chip's grid must join the block's grid at the pins listed below
-(abstract of the hand-off check of straps-2). All positions are in
+(abstract of the hand-off check of straps-3). All positions are in
 um from the block's origin.
 
 .. table:: Supply pins
@@ -388,7 +401,7 @@ grid only there. Release 1.0 ended the straps at the core edge, 9.60 um
 inside the die, with the abstract obstructing TopMetal2 over that gap.
 Release 1.1 draws them out to the die edge by a metal-only ECO on the
 release 1.0 database (straps-1), and release 1.2 keeps that ECO
-(straps-2, section 2.4).
+(straps-3, section 2.4).
 
 The south VSS pins and the VDDA pins feed the converter through
 TopMetal1 straps, two legs of 18 um with a 4 um gap for each of the
@@ -705,12 +718,23 @@ whole block shifts in the same cycle.
 10.1 Fill
 ---------
 
-The GDS holds fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) in
-the free sites of the rows, 5,087 and 931,445 at the top and 6,814 and
-113,244 in each partition (hand-off check of route-top-12), and no
-decap cells. Since release 1.2 it also holds metal fill, drawn by a
-metal-only ECO at each level (fill-axis-1 and straps-2) and held in the
-DEF as fill, so it is in the hand-off SPEF. The GDS carries it on
+The free sites of the rows hold decap cells where they fit and filler
+cells in the gaps left over. They are listed below (fill-axis-2 and
+straps-3).
+
+.. table:: Decap and filler cells
+
+   ==================  ================  =========
+   Cell                Partition (each)  Top
+   ==================  ================  =========
+   ``sg13g2_decap_8``  28,367            263,316
+   ``sg13g2_decap_4``  4,440             2,939
+   ``sg13g2_fill_2``   5,404             4,202
+   ``sg13g2_fill_1``   6,165             4,605
+   ==================  ================  =========
+
+The GDS also holds metal fill, drawn at each level by the ECO and held
+in the DEF as fill, so it is in the hand-off SPEF. It is carried on
 datatype 22 of each metal layer.
 
 .. table:: Metal fill shapes
@@ -718,69 +742,71 @@ datatype 22 of each metal layer.
    ==========  =========================  =========
    Layer       Partition (each)           Top
    ==========  =========================  =========
-   Metal1      27,294                     219,897
-   Metal2      44,332                     272,745
-   Metal3      36,114                     275,564
-   Metal4      35,139                     251,841
-   Metal5      65,907                     251,070
-   TopMetal1   2,621                      11,513
-   TopMetal2   none                       21,289
+   Metal1      1,628                      25,363
+   Metal2      44,332                     276,414
+   Metal3      36,114                     278,628
+   Metal4      35,139                     254,167
+   Metal5      65,907                     253,888
+   TopMetal1   2,621                      11,847
+   TopMetal2   5,082                      10,936
    ==========  =========================  =========
 
 Fill shapes are 1 to 5 um on Metal1 to Metal5 and 5 to 10 um on the
 top metals, at least 0.42 um (partition) or 0.5 um (top) from signal
 wires on Metal2 to Metal4 and 0.6 um elsewhere. No fill lies within
 0.6 um (partition) or 2.0 um (top) of a clock wire on its own layer or
-the layers above and below it, which keeps the partition's insertion
-delay within 14 ps of the unfilled layout. The top fills TopMetal2 over
-the partitions between its straps, and no other layer inside a macro.
+the layers above and below it. The partition's TopMetal2 fill lies in
+lanes of 18.24 um between the top's straps, 3 um from each strap, and
+the partition's abstract blocks those lanes only. The top draws no
+TopMetal2 fill over the partitions.
+
+The converter's keep-out ring holds no cell and no signal wire, as the
+requirements ask, but it is filled. Metal1 to Metal5 carry 5 um squares
+there, and Activ carries 1,890 squares of 4 um, drawn in the GDS alone
+(datatype 22), 1.1 um or more from any NWell, GatPoly or Cont. The
+converter's outline and 3 um round it get no fill, which leaves room
+for the delivered macro's edge metal.
+
 Sign-off's extraction leaves fill out (run record of fill-axis-1), so
 the fill's effect was timed with the layout tool's extraction by
-``make check-flat-timing-fill``, which gives flat setup +0.175 ns and
-hold +0.013 ns across both levels, against +0.247 ns and +0.017 ns
-without fill (fill-axis-1 and straps-2).
+``make check-flat-timing-fill``, which counts the fill and the decap
+cells' Metal1. It gives flat setup +0.168 ns and hold +0.0025 ns
+across both levels (release-1.2).
 
 10.2 Density
 ------------
 
 The PDK's density rules were run at both levels by the sign-off
-command. The block meets every metal rule but in the one window over
-the converter's stub. It misses the rules below, which a metal-only ECO
-on release 1.0's database can't meet.
+command, and both levels meet every one of them (release-1.2).
 
-.. table:: Density rules that the block misses
+.. table:: Density, PDK deck, release-1.2
 
-   =========  ===============================  =============  ==============  =====================
-   Rule       Limit                            Partition      Top             Reason
-   =========  ===============================  =============  ==============  =====================
-   AFil.g     Activ at least 35% of the chip   32.15%         25.69%          filler cells
-   AFil.g2    Activ at least 25% of every      met            15 windows      filler cells
-              800 x 800 um window                             fail
-   TM2.c      TopMetal2 at least 25% of the    0%             43.50% (met)    the top's layer
-              chip
-   M2Fil.h    Metal2 to Metal5 at least 25%    met            1 window fails  the converter's stub
-   to M5Fil.h of every 800 x 800 um window                                    and ring
-   =========  ===============================  =============  ==============  =====================
+   =========  ========  =========  =======
+   Layer      Limit     Partition  Top
+   =========  ========  =========  =======
+   Activ      35..55%   39.97%     37.66%
+   GatPoly    >= 15%    25.02%     28.16%
+   Metal1     35..60%   41.24%     42.08%
+   Metal2     35..60%   35.71%     45.92%
+   Metal3     35..60%   35.85%     44.49%
+   Metal4     35..60%   40.50%     44.90%
+   Metal5     35..60%   48.49%     48.54%
+   TopMetal1  25..70%   39.79%     39.37%
+   TopMetal2  25..70%   37.59%     49.08%
+   =========  ========  =========  =======
 
-The free sites of the rows hold ``sg13g2_fill_2``, whose well ties and
-dummy Activ give about 21% Activ and leave no space for Activ fill at
-the 1.1 um the PDK asks from other Activ. The top's rows south of the
-partitions (y = 0 to 1,145 um) are mostly such cells, so every window
-over that band reads 15 to 25% Activ. Only a layout whose free area
-holds Activ and GatPoly fill shapes in place of those filler cells, or
-a smaller core, can meet AFil.g2 there, and that changes the cells of
-release 1.0's database. The chip must otherwise bring its own Activ to
-35% of the die with the block's 25.69% counted. TM2.c is met at the
-top, which draws its straps and fill on TopMetal2 over the partitions.
+The plain filler cells hold about 21% Activ, and release 1.0's layouts
+read 32.15% (partition) and 25.69% (top). Decap cells hold about 41%,
+which brings both levels over 35%.
 
-The converter stub holds its pins alone and fails the PDK's density
-rules on its own (Beat converter data sheet, section 7). The delivered
-converter must meet them with its own metal and fill. The block draws
-no fill over the converter or in its 30 um keep-out ring, which gets no
-signal wire either, so the window from x = 1,600 to 2,400 um and y = 0
-to 800 um, which holds most of both, reads under 25% on Metal2 to
-Metal5. The delivered converter's metal counts there. No document of the block allows or forbids fill
-there, which must be settled with the analog team.
+The converter's stub holds its pins alone and covers 35% of the
+800 um window from x = 1,600 to 2,400 um and y = 0 to 800 um with no
+shape. By the project's own count that window reads 26.8% Activ and
+27.3%, 25.6%, 25.2% and 26.3% on Metal2 to Metal5, against 25%, with
+the ring filled as above. The delivered converter must meet the PDK's
+density rules with its own metal and fill (Beat converter data sheet,
+section 7), and the chip must recheck that window with it in place,
+since the ring's fill can't rise further at the PDK's 0.6 um spacing.
 
 11 Estimates
 ============
@@ -816,29 +842,31 @@ converter data sheet, and these figures measured again with its views.
 
 The items below were not measured or are left open:
 
-* The PDK's Activ density rules are not met: AFil.g at both levels
-  (32.15% and 25.69% against 35%) and AFil.g2 in 15 windows of the top,
-  and the partition misses TM2.c on its own (section 10.2). They stand
-  open in the sign-off configurations' pending list, so the release
-  run's verdict is not a pass. Meeting them needs Activ and GatPoly fill
-  shapes in place of the filler cells of the rows' free sites, which
-  release 1.0's frozen database keeps.
-* Of the kit's six decks of extra rules at the top, the latch-up deck
-  of LU.c and LU.c1 did not end within a session: its time grows with
-  about the square of a row's length, since the filler cells of a row
-  merge with the rows' ties into one Activ polygon, and a run of it on
-  the top is estimated at about 12 hours. The front-end deck ran out of
-  memory on a shared machine, and had not ended after two hours alone
-  on it. The other four decks found no marker. Each deck's times and
-  markers are in the record of run release-1.2, section 3.
+* The kit's extra DRC rules, which sign-off leaves out of a release of
+  over 10,000 cells, were not run on the layouts of release 1.2, whose
+  free sites now hold decap cells. On the layout of run
+  release-1.2-first, with filler cells, four of the six decks found no
+  marker, while the latch-up deck of LU.c and LU.c1 did not end within
+  a session (about 12 hours estimated: its time grows with about the
+  square of a row's length, since the cells of a row merge with the
+  rows' ties into one Activ polygon) and the front-end deck had not
+  ended after two hours alone on the machine (run record of
+  release-1.2-first, section 3).
+* The window of 800 um over the converter's stub meets the density
+  rules by 0.2 points on Metal4 and 0.6 on Metal3 (section 10.2), with
+  a stub that draws nothing. It must be checked again with the
+  delivered converter.
 * Sign-off's extraction leaves the metal fill out. Its timing figures
   are those of the layout without fill, and the fill's effect was timed
   with the layout tool's extraction only (section 10.1). The hand-off
   SPEF is the router's extraction, with fill.
 * The current of the digital rails is derived from the workload power
   and was not measured at the pins.
-* Flat hold at the position outputs is met by 13 ps with the fill extracted
-  (19 ps without it). Read
+* Flat hold at the position outputs is met by 2.5 ps with the fill and
+  the decap cells' Metal1 extracted (release-1.2), and by 19 ps on
+  release 1.0's layouts without them. The decap cells' Metal1 delays
+  the partitions' clock, to which the output delay of ``pos_data``
+  refers. Read
   as data checks against the reference pin, ``pos_data`` holds by
   +0.025 ns without fill (section 2.3), while sign-off, which reads the
   project's output delays on the data's side, reports about +0.12 ns
@@ -848,7 +876,8 @@ The items below were not measured or are left open:
   capture slacks were taken from the timing of each level on its own,
   with the router's extraction, and not from flat timing.
 * The kit's LVS of the top's GDS against ``phase_meter.cdl`` has not
-  ended on this machine: a flat run of the whole top ran out of memory,
+  ended on this machine: a flat run of the whole top of release 1.1 ran
+  out of memory, and none was run on release 1.2,
   so the hand-off netlist of the top is compared with its layout only
   through the partition's LVS, which matched, and the read-back of
   section 2.2.
@@ -857,8 +886,7 @@ The items below were not measured or are left open:
   gate's inputs switch together, which the layout tool times faster, and
   up to 8.7 ps of setup behind an SRAM output into a heavy load. None of
   them is a worst slack, and the read-back fails if one becomes it.
-* Fill in the converter's ring is not settled, and the converter stub
-  fails the density rules on its own.
+* The converter stub fails the density rules on its own.
 * No chip with three blocks was built or timed. The read-back links
   three instances of the views but checks no chip-level path, and no
   chip grid was joined to the straps.

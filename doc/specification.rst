@@ -29,12 +29,11 @@ capture buffer that drains the position words over the position bus.
 The ports, registers, packets and position words are specified in the
 Libbycreek-PM interface document, which this specification does not
 repeat. Run release-1.2, one clean build, judged both levels under
-the release bars: the partition on fill-axis-1 and the top on straps-2,
-metal-only ECOs of the final layouts route-axis-4 and route-top-12
-that add metal fill, draw the supply straps to the die edge and split
-the converter's supply straps (section 15). Every check passes but the
-kit's Activ density rules and a few density items that the block
-can't meet on its own, which stay open (section 15.3). A
+the release bars: the partition on fill-axis-2 and the top on straps-3,
+ECOs of the final layouts route-axis-4 and route-top-12 that put decap
+cells in the rows' free sites, add fill, draw the supply straps to the
+die edge and split the converter's supply straps (section 15). Both
+levels pass, with the kit's density rules on (section 15.3). A
 measured figure names the run that made it, as the runs are named in
 the run table of the repository. Figures that rest on the project's own
 views of the converter, or that time the partition through its timing
@@ -936,14 +935,13 @@ passed`` and ``SIGNOFF PASS phase_meter: 31 passed``. Run release-1.1
 judged route-axis-4 again and the top after its strap ECO, straps-1,
 with ``signoff/phase_meter_straps.toml``, whose frozen check holds every
 cell and every layer but TopMetal2. Every figure of the table below
-came out equal in both runs. Release 1.2 adds metal fill at both levels
-and splits the converter's straps (section 13.2). Its run, release-1.2,
-judged the filled partition and the ECO'd top with the kit's density
-rules on; the partition ended ``SIGNOFF FAIL`` on its open density
-items only, with the figures below unchanged, since sign-off's
-extraction leaves the fill out. The top's verdict and the density
-items are given in the run record of release-1.2 and in the
-integration notes, section 10.2. The top's run takes each partition as judged
+came out equal in both runs. Release 1.2 puts decap cells in the rows'
+free sites, adds fill at both levels and splits the converter's straps
+(section 13.2). Its run, release-1.2, judged the filled partition and
+the ECO'd top with the kit's density rules on and ended ``SIGNOFF
+PASS`` at both levels, with the slacks below unchanged, since
+sign-off's extraction leaves the fill out (run record of release-1.2,
+and integration notes, section 10.2). The top's run takes each partition as judged
 by the partition's own passing report, so DRC and LVS treat the
 partition as a black box there. The main figures are listed below.
 
@@ -987,9 +985,10 @@ The sign-off runs leave the items below unjudged:
   partition's extra rules found no marker (signoff-axis-3), and the
   top's found 4 markers of rule Slt.c.TM1 on the 40 um VDDA and VSS
   straps of section 13.2, which release 1.2 splits into 18 um legs.
-  Release 1.2 checks density at both levels; the Activ rules stay
-  unmet, and the top's front-end and LU.c decks of extra rules have
-  no result (run record of release-1.2).
+  Release 1.2 checks density at both levels and meets it. The extra
+  rules were not run on its layouts; on its first candidate, with
+  filler cells, the top's front-end and LU.c decks had no result (run
+  record of release-1.2-first).
 * The equivalence of the RTL with the final netlist is shown in mode
   ``func`` only, and 360 of 8,566 compare points of the partition and
   79 of 8,142 of the top rest on 20,000 random cycles rather than a

@@ -176,7 +176,7 @@ added to the input, not to this cost.
 
 This too rests on the filler cells of release 1.0's database and is
 not metal. The run of ``signoff/phase_meter_drc.toml`` on straps-2 is
-recorded in the run record of release-1.2.
+recorded in the run record of release-1.2-first.
 
 7 Sign-off trials
 =================

@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. release_1_2.rst             Release 1.2: clean build and sign-off
+.. release_1_2_first.rst       First release 1.2 candidate: sign-off
 .. ------------------------------------------------------------------
 
-==========================================
-Run release-1.2: clean build and sign-off
-==========================================
+================================================
+Run release-1.2-first: clean build and sign-off
+================================================
 
 1 Run
 =====
@@ -104,7 +104,7 @@ partition's are equal to release-1.1's. The frozen checks compared each ECO'd
 layout with release 1.0's final DEF, and the goals check held their
 figures:
 
-.. table:: Frozen checks of release-1.2
+.. table:: Frozen checks of release-1.2-first
 
    ==============  =========  ======  =====================================================
    Figure          Partition  Top     Goal
@@ -130,7 +130,7 @@ a design of over 10,000 cells, so both levels ran the 590 main rules
 with the density rules, and both reports note that the extra rules
 were left out.
 
-.. table:: DRC rules by level, release-1.2
+.. table:: DRC rules by level, release-1.2-first
 
    ==========  ===========================  ======  ===========================================
    Level       Rules                        Time    Markers
@@ -175,7 +175,7 @@ twice:
    wells                               948 s           0
    density                             1,260 s         20: AFil.g, AFil.g2 (15), M2Fil.h to
                                                        M5Fil.h (1 each), all open
-   extra: front-end rules             none            not ended after 2 h 19 min (9.1 GB), stopped
+   extra: front-end rules              none            not ended after 2 h 19 min (9.1 GB), stopped
    extra: LU.a                         2,410 s         0
    extra: LU.d                         1,969 s         0
    extra: LU.d1                        2,323 s         0
@@ -203,7 +203,7 @@ end within a session started early, but this was not shown.
    wells                                         0
    density                                       20: AFil.g, AFil.g2 (15), M2Fil.h to
                                                  M5Fil.h (1 each), all open
-   extra: front-end rules             none      stopped by the machine's memory limit
+   extra: front-end rules              none      stopped by the machine's memory limit
    extra: LU.a                         5,741 s   0
    extra: LU.d                         5,539 s   0
    extra: LU.d1                        5,039 s   0
@@ -245,7 +245,7 @@ SPICE netlist against the GDS was run as below:
 Every own check of ``make signoff`` passed on the filled partition and
 the ECO'd top:
 
-.. table:: Own checks of release-1.2
+.. table:: Own checks of release-1.2-first
 
    ===========================  ==========================================================
    Check                        Result
@@ -284,7 +284,7 @@ sessions, the fill-aware flat timing and the off-grid check included.
 6 Time
 ======
 
-.. table:: Time of release-1.2
+.. table:: Time of release-1.2-first
 
    ============================================  ========
    Step                                          Time
@@ -321,7 +321,7 @@ for ``axis.gds`` and
 ``b81c8770a6fe6ac8aadf8004b2821466f57da19f1798bb5af0f1bb50ccd2da82``
 for ``phase_meter.gds``; both differ from release 1.1's.
 
-.. table:: Hand-off views of release-1.2
+.. table:: Hand-off views of release-1.2-first
 
    ===========================  ===========  ================================================================  ===========
    File                               Bytes  SHA-256                                                           Against 1.1

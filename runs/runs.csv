@@ -49,5 +49,12 @@ fill-axis-1,axis,final (fill ECO),0.175,0.000,0.074,0,,405589,27983,0.562,fill_1
 straps-2,phase_meter,final (strap and fill ECO),0.503,0.000,0.029,0,,284647,17552,0.561,fill_1.rst
 signoff-axis-4,axis,sign-off (FAIL: density; goals),0.129,0.000,0.035,0,2,405589,27983,0.562,fill_1.rst
 signoff-top-9,phase_meter,sign-off (stopped: TM1.b in strap gaps; off-grid kit pins),,,,0,3240,284647,17552,0.561,fill_1.rst
-release-1.2,axis,sign-off (FAIL release: open density items),0.129,0.000,0.035,0,2,405589,27983,0.562,release_1_2.rst
-release-1.2,phase_meter,sign-off (FAIL release: open density and tool items; partition not passed),0.287,0.000,0.090,0,3092,284647,17552,0.561,release_1_2.rst
+release-1.2-first,axis,sign-off (FAIL release: open density items),0.129,0.000,0.035,0,2,405589,27983,0.562,release_1_2_first.rst
+release-1.2-first,phase_meter,sign-off (FAIL release: open density and tool items; partition not passed),0.287,0.000,0.090,0,3092,284647,17552,0.561,release_1_2_first.rst
+fill-axis-2,axis,final (decap and fill ECO),0.168,0.000,0.074,0,,405589,27983,0.562,decap_fill_1.rst
+straps-3,phase_meter,final (strap; decap and fill ECO),0.501,0.000,0.019,0,,284647,17552,0.561,decap_fill_1.rst
+signoff-axis-5,axis,sign-off (PASS release),0.129,0.000,0.035,0,0,405589,27983,0.562,decap_fill_1.rst
+signoff-top-10,phase_meter,sign-off (FAIL release: routing shorts to the partition's abstract),0.287,0.000,0.090,0,0,284647,17552,0.561,decap_fill_1.rst
+top-routing-1,phase_meter,sign-off routing only (PASS),,,,0,,284647,17552,0.561,decap_fill_1.rst
+release-1.2,axis,sign-off (PASS release),0.129,0.000,0.035,0,0,405589,27983,0.562,release_1_2.rst
+release-1.2,phase_meter,sign-off (PASS release; strap and fill ECO),0.287,0.000,0.090,0,0,284647,17552,0.561,release_1_2.rst
