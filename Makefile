@@ -493,6 +493,7 @@ ci: ci-flow
 	signoff run signoff/phase_meter.toml --early $(BUILD)/phase_meter/synth/phase_meter.v
 	signoff validate signoff/phase_meter_straps.toml
 	signoff validate signoff/phase_meter_drc.toml
+	signoff validate signoff/axis_drc.toml
 
 # Fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro, an unconnected supply or a miss of the

@@ -267,6 +267,63 @@ check-views-bad: $(BUILD)/phase_meter/handoff/views.done
 	grep -q '^VIEWS FAIL phase_meter: func fast: hold slack .* ps apart' $(CHECK_DIR)/bad/views_sta.log
 
 # ------------------------------------------------------------------
+# PDK LVS of the hand-off netlists
+# ------------------------------------------------------------------
+# The PDK's KLayout LVS deck compares each hand-off GDS with its CDL, the
+# top with the partition's contents extracted. The PDK's SRAM layouts do
+# not match its SRAM CDL under this deck, so the SRAMs and the converter
+# stub lose their devices and the deck merges their metal into the
+# level above. Sign-off's LVS compares their pins with the database. The
+# deck exits 0 on a mismatch, so the verdict is read from its log.
+KIT_LVS_DIR     ?= $(BUILD)/kit_lvs
+KIT_LVS_DECK     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/lvs/run_lvs.py
+KIT_LVS_TIMEOUT ?= 6h
+KIT_LVS_STDCELL  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+
+KIT_LVS_PIN_ONLY_axis        = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+KIT_LVS_PIN_ONLY_phase_meter = $(CHECK_SRAMS) beat_converter
+KIT_LVS_PIN_CDL              = $(foreach m,$(CHECK_SRAMS),$(SRAM_DIR)/cdl/$(m).cdl) views/beat_converter.cdl
+KIT_LVS_CDL_axis             = $(KIT_LVS_STDCELL) $(HANDOFF)/axis.cdl
+KIT_LVS_CDL_phase_meter      = $(KIT_LVS_STDCELL) $(HANDOFF)/axis.cdl $(HANDOFF)/phase_meter.cdl
+
+# $(call kit_lvs_deck,TOP,DIR), the deck on DIR/TOP.gds and DIR/TOP.cdl
+define kit_lvs_deck
+	cd $(2) && timeout $(KIT_LVS_TIMEOUT) $(PYTHON) $(KIT_LVS_DECK) --layout=$(1).gds --netlist=$(1).cdl \
+	  --topcell=$(1) --run_mode=deep --run_dir=run > lvs.log 2>&1 \
+	  || { echo "KIT LVS FAIL $(1): the deck stopped with exit $$?"; exit 2; }
+endef
+
+# $(call kit_lvs,LEVEL)
+define kit_lvs
+	mkdir -p $(KIT_LVS_DIR)/$(1)
+	$(PYTHON) scripts/kit_lvs.py layout --gds $(HANDOFF)/$(1).gds --top $(1) \
+	  --merge 'VIA_*' --merge '*_DEF_FILL' $(addprefix --pin-only ,$(KIT_LVS_PIN_ONLY_$(1))) \
+	  --require-pin-only -o $(KIT_LVS_DIR)/$(1)/$(1).gds
+	$(PYTHON) scripts/kit_lvs.py schematic --top $(1) $(addprefix --pin-only ,$(KIT_LVS_PIN_ONLY_$(1))) \
+	  $(addprefix --pin-only-cdl ,$(KIT_LVS_PIN_CDL)) $(addprefix --cdl ,$(KIT_LVS_CDL_$(1))) \
+	  -o $(KIT_LVS_DIR)/$(1)/$(1).cdl
+	$(call kit_lvs_deck,$(1),$(KIT_LVS_DIR)/$(1))
+	$(PYTHON) scripts/kit_lvs.py verdict --top $(1) --log $(KIT_LVS_DIR)/$(1)/lvs.log \
+	  --lvsdb $(KIT_LVS_DIR)/$(1)/run/$(1).lvsdb
+endef
+
+.PHONY: check-kit-lvs check-kit-lvs-axis check-kit-lvs-phase_meter check-kit-lvs-bad
+check-kit-lvs: check-kit-lvs-axis check-kit-lvs-phase_meter
+
+check-kit-lvs-axis check-kit-lvs-phase_meter: check-kit-lvs-%: views
+	$(call kit_lvs,$*)
+
+check-kit-lvs-bad:
+	mkdir -p $(CHECK_DIR)/bad/kit_lvs
+	$(PYTHON) tests/cases/checks/make_kit_lvs_bad.py \
+	  --kit-gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  --gds $(CHECK_DIR)/bad/kit_lvs/kit_lvs_bad.gds --cdl $(CHECK_DIR)/bad/kit_lvs/kit_lvs_bad.cdl
+	$(call kit_lvs_deck,kit_lvs_bad,$(CHECK_DIR)/bad/kit_lvs)
+	$(call check_miss,kit_lvs,$(PYTHON) scripts/kit_lvs.py verdict --top kit_lvs_bad \
+	  --log $(CHECK_DIR)/bad/kit_lvs/lvs.log)
+	grep -q "^KIT LVS FAIL kit_lvs_bad: netlists don't match" $(CHECK_DIR)/bad/kit_lvs.log
+
+# ------------------------------------------------------------------
 # Global-route overflow
 # ------------------------------------------------------------------
 # The last global route of each level's route stage and of its ECO
@@ -287,7 +344,7 @@ check-route-overflow-bad:
 # ------------------------------------------------------------------
 check-bad: check-flat-timing-bad check-flat-timing-fill-bad check-clocks-bad check-scan-bad check-xcheck-bad check-ir-bad check-route-overflow-bad \
            check-views-bad \
-           check-kit-offgrid-bad
+           check-kit-offgrid-bad check-kit-lvs-bad
 
 # ------------------------------------------------------------------
 # Metal1 pin grid outside the kit's memories
