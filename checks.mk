@@ -287,7 +287,10 @@ KIT_LVS_CDL_axis             = $(KIT_LVS_STDCELL) $(HANDOFF)/axis.cdl
 KIT_LVS_CDL_phase_meter      = $(KIT_LVS_STDCELL) $(HANDOFF)/axis.cdl $(HANDOFF)/phase_meter.cdl
 
 # $(call kit_lvs_deck,TOP,DIR), the deck on DIR/TOP.gds and DIR/TOP.cdl
+# The deck's summary also counts errors in older logs of its run folder,
+# so the folder is emptied first.
 define kit_lvs_deck
+	rm -rf $(2)/run
 	cd $(2) && timeout $(KIT_LVS_TIMEOUT) $(PYTHON) $(KIT_LVS_DECK) --layout=$(1).gds --netlist=$(1).cdl \
 	  --topcell=$(1) --run_mode=deep --run_dir=run > lvs.log 2>&1 \
 	  || { echo "KIT LVS FAIL $(1): the deck stopped with exit $$?"; exit 2; }
