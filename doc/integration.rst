@@ -31,6 +31,9 @@ the die edge, as release 1.1 did, splits the converter's TopMetal1
 supply straps in two, puts decap cells in the free sites and adds metal
 fill and Activ fill (section 2.4). Both levels were signed off under the
 release bars in run release-1.2, a clean build of the release commit.
+Their GDS files were then run with every deck of the PDK's DRC and
+with its LVS deck, which found no marker and matched both netlists
+(sections 2.5 and 2.6).
 
 Figures marked *hand-off check of route-top-12* were measured on the
 final layouts of route-top-12 and route-axis-4 before the ECO, and
@@ -116,23 +119,8 @@ subcircuits that it expects. Note that every SRAM CDL file of the PDK
 defines the same leaf cells (``RSC_IHPSG13_*``), so a deck that reads
 two of them must keep one copy of each.
 
-The partition's GDS (route-axis-4) was compared with ``axis.cdl`` by
-the PDK's KLayout LVS deck in deep mode (KLayout 0.30.8), with the
-PDK's standard-cell CDL and the CDL of its two SRAMs, and the netlists
-match at 28,229 nets, 27,985 instances and 285 ports. The SRAMs were
-compared at their pins only, because the PDK's own SRAM layouts do not
-match its SRAM CDL under this deck (``RSC_IHPSG13_CDLYX1_DUMMY``,
-``RSC_IHPSG13_DFPQD_MSAFFX2P`` and ``RSC_IHPSG13_WLDRVX8``). The eight
-ports ``reg_write_data[31:24]`` connect to nothing inside the
-partition and were therefore not compared. The fill cells and the
-router's via cells were first merged into the top cell of a copy of the
-GDS, because the deck's netlist purge did not finish within 75 minutes
-on the hierarchy as written, and the compare then took 25 minutes. The
-same run on the block did not finish within 75 minutes, so the block's
-top level has not been compared with ``phase_meter.cdl``. These runs
-used scratch scripts that the repository does not hold. The partition
-of release 1.2, whose free sites hold decap cells, was not compared
-again by this deck.
+Both netlists are compared with their GDS by the PDK's LVS deck
+(section 2.6).
 
 The views that release-1.1 built are listed in its run record with
 their sizes and SHA-256 sums, so that a rebuild can be compared with
@@ -308,6 +296,80 @@ the fill, are held by the figures below.
    nets_rerouted   1          4           1 and 4: the figure counts the fill as one
                                           net, and at the top VDD, VSS and VDDA
    ==============  =========  ==========  ==============================================
+
+2.5 Design rules
+----------------
+
+Both hand-off GDS files were run with every deck of the PDK's KLayout
+DRC: the main rules, the density rules and the extra rules, which the
+sign-off command leaves out of a release of over 10,000 cells. No
+marker was counted at either level (run record of release-1.2,
+section 3.1). The top's run takes the partition and the PDK's SRAM as
+black boxes, and the partition's run its two SRAMs, so no deck read
+the SRAMs' own layouts. The runs take about 36 minutes at
+the top and 11 at the partition, with the decks side by side::
+
+   signoff run signoff/phase_meter_drc.toml --only drc --out build/signoff/phase_meter_drc
+   signoff run signoff/axis_drc.toml --only drc --out build/signoff/axis_drc
+
+In the top's run the partition is cut down to its shapes near the
+edge, so a small shape there can be read apart from the wire that it
+belongs to. The one marker left in the top's marker files, M2.d on a
+Via2 pad at the partition's south edge, is of that kind, and the
+command does not count it. The partition's own run reads the same pad
+with its wire and finds no marker.
+
+2.6 LVS
+-------
+
+``make check-kit-lvs`` compares each hand-off GDS with its SPICE
+netlist by the PDK's KLayout LVS deck (``run_lvs.py``, deep mode,
+default options). The deck reads a copy of each GDS and one CDL, which
+``scripts/kit_lvs.py`` writes as follows, so that the chip team can
+repeat the run:
+
+* The router's via cells (``VIA_*``) and the fill cell (``*_DEF_FILL``)
+  are merged into the cells that place them. On the hierarchy as
+  written, with over 200,000 via instances in each partition, the
+  deck did not end within 75 minutes (release 1.1).
+* The PDK's SRAMs and the converter stub keep their metal, vias, pins
+  and labels, and lose every other layer. The PDK's SRAM layouts do not
+  match the PDK's SRAM CDL under this deck (``RSC_IHPSG13_CDLYX1_DUMMY``,
+  ``RSC_IHPSG13_DFPQD_MSAFFX2P`` and ``RSC_IHPSG13_WLDRVX8``, release
+  1.1). With no device left, the deck merges their metal into the level
+  above, so their supply pins join as drawn, but which net reaches
+  which of their pins is not compared by this deck. Sign-off's LVS
+  compares every pin of the SRAMs and the converter with the database
+  at both levels.
+* The CDL holds the PDK's standard-cell CDL, a subcircuit of pins alone
+  for each SRAM and for the converter, ``axis.cdl`` and, at the top,
+  ``phase_meter.cdl``.
+
+The deck exits 0 whether or not the netlists match, so the make target
+reads its outcome line. Release 1.2's GDS files matched (run record
+of release-1.2, section 4):
+
+.. table:: PDK LVS of the hand-off netlists, release 1.2
+
+   ===========  =========  ======  ==========  =====================  =========
+   Level        Nets       Ports   Instances   Nets paired by choice  Time
+   ===========  =========  ======  ==========  =====================  =========
+   partition    28,229     285     60,790      414                    368 s
+   top          17,007     152     283,811     414                    1,916 s
+   ===========  =========  ======  ==========  =====================  =========
+
+The instances are standard cells, decap cells and antenna diodes, and
+at the top the four partitions, whose contents the deck extracts and
+compares with ``axis.cdl``. The SRAMs and the converter are not
+counted, nor are ports that reach nothing else: at the partition the
+eight ports ``reg_write_data[31:24]``, which connect to nothing inside,
+and at the top the ports ``beat_p``, ``beat_n`` and ``VDDA``, which
+reach the converter alone. A net is paired by choice where the deck finds it
+equal to others in every connection and resolves the tie without a
+name, so a swap among such nets would not be seen. At each level 412
+of them are the outputs of the tie cells that hold an SRAM's unused
+pins, which reach nothing else once the SRAM is merged, and two are
+nets of parallel clock buffers. The top's run held at most 3.3 GB.
 
 3 Outline, pins and routing
 ===========================
@@ -815,8 +877,8 @@ The analog team supplies the converter's data sheet only. Its outline
 of 720 x 360 um, its pin positions, its pin loads and its antenna
 figures are assumptions of the project's own views, and its timing
 views follow the data sheet's 2.4 ns and 0.7 ns output figures. The
-GDS stub holds no devices, so LVS compared the converter at its pins
-only. The figures below rest on these views and are estimates.
+GDS stub holds no devices, so sign-off's LVS compared the converter at
+its pins only, and the PDK's deck merges it into the top (section 2.6). The figures below rest on these views and are estimates.
 
 .. table:: Figures that rest on the converter's views
 
@@ -842,16 +904,11 @@ converter data sheet, and these figures measured again with its views.
 
 The items below were not measured or are left open:
 
-* The kit's extra DRC rules, which sign-off leaves out of a release of
-  over 10,000 cells, were not run on the layouts of release 1.2, whose
-  free sites now hold decap cells. On the layout of run
-  release-1.2-first, with filler cells, four of the six decks found no
-  marker, while the latch-up deck of LU.c and LU.c1 did not end within
-  a session (about 12 hours estimated: its time grows with about the
-  square of a row's length, since the cells of a row merge with the
-  rows' ties into one Activ polygon) and the front-end deck had not
-  ended after two hours alone on the machine (run record of
-  release-1.2-first, section 3).
+* The kit's DRC and LVS decks did not look inside the kit's SRAMs,
+  which are taken as black boxes or merged into the level above, and
+  the LVS deck does not compare which net reaches which pin of an SRAM
+  or of the converter (sections 2.5 and 2.6). Sign-off's LVS compares
+  those pins with the database.
 * The window of 800 um over the converter's stub meets the density
   rules by 0.2 points on Metal4 and 0.6 on Metal3 (section 10.2), with
   a stub that draws nothing. It must be checked again with the
@@ -875,12 +932,6 @@ The items below were not measured or are left open:
 * The arrivals at the partitions' port registers and the converter's
   capture slacks were taken from the timing of each level on its own,
   with the router's extraction, and not from flat timing.
-* The kit's LVS of the top's GDS against ``phase_meter.cdl`` has not
-  ended on this machine: a flat run of the whole top of release 1.1 ran
-  out of memory, and none was run on release 1.2,
-  so the hand-off netlist of the top is compared with its layout only
-  through the partition's LVS, which matched, and the read-back of
-  section 2.2.
 * OpenSTA and the layout tool agree within 0.3 ps on the worst slacks,
   but some other endpoints differ by more, up to 50 ps of hold where a
   gate's inputs switch together, which the layout tool times faster, and

@@ -985,10 +985,10 @@ The sign-off runs leave the items below unjudged:
   partition's extra rules found no marker (signoff-axis-3), and the
   top's found 4 markers of rule Slt.c.TM1 on the 40 um VDDA and VSS
   straps of section 13.2, which release 1.2 splits into 18 um legs.
-  Release 1.2 checks density at both levels and meets it. The extra
-  rules were not run on its layouts; on its first candidate, with
-  filler cells, the top's front-end and LU.c decks had no result (run
-  record of release-1.2-first).
+  Release 1.2 checks density at both levels and meets it. Its
+  layouts were also run with every deck of the extra rules, at both
+  levels, outside the release bars, and no marker was counted (run
+  record of release-1.2, section 3.1).
 * The equivalence of the RTL with the final netlist is shown in mode
   ``func`` only, and 360 of 8,566 compare points of the partition and
   79 of 8,142 of the top rest on 20,000 random cycles rather than a

@@ -109,19 +109,96 @@ The densities that the kit's deck read are given in the integration
 notes, section 10.2. At the top the partition and the kit's SRAMs were
 taken as black boxes, the partition from its passing report of this
 run, so the off-grid Metal1 pins inside the kit SRAMs that
-release-1.2-first reported were not read. The top's DRC with the
-extra rules (``signoff/phase_meter_drc.toml``) was not run on this
-release (section 7).
+release-1.2-first reported were not read.
+
+3.1 Extra rules
+---------------
+
+After the release run, the DRC with every deck of the kit's extra
+rules was run at both levels (runs drc-extra-top-1 and
+drc-extra-axis-1) on the working build of commit 6f6ac3f,
+whose hand-off GDS files have the same date-free digests as this
+release's (section 8). Each run used ``--only drc`` with an output
+folder of its own and ``-j 8`` (top) or ``-j 6`` (partition). The top's
+run (``signoff/phase_meter_drc.toml``, patience 30) shared the machine
+with two working runs of the LVS deck of section 4, and the
+partition's (``signoff/axis_drc.toml``) with one. Both passed the
+drc check::
+
+   PASS  drc          3 of 3 items passed, 2176 s
+           note: black boxes, not checked inside: axis (passed in build/signoff/axis/report.json)
+   PASS  drc          3 of 3 items passed, 667 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+
+Each ran 862 KLayout rules with the density rules. The table below
+gives each deck's time from its log and its markers from its marker
+file.
+
+.. table:: Decks with the extra rules, release 1.2's layouts
+
+   ============================  =========  =======  =========  =======
+   Deck                          Top        Markers  Partition  Markers
+   ============================  =========  =======  =========  =======
+   main rules, front end         437 s      0        130 s      0
+   main rules, back end          589 s      0        153 s      0
+   wells                         254 s      0        78 s       0
+   density                       1,339 s    0        195 s      0
+   extra: front-end rules        1,258 s    0        389 s      0
+   extra: LU.a                   508 s      0        136 s      0
+   extra: LU.d                   724 s      0        259 s      0
+   extra: LU.d1                  724 s      0        249 s      0
+   extra: LU.c and LU.c1         528 s      0        189 s      0
+   extra: back-end rules         596 s      1 (see   176 s      0
+                                            below)
+   ============================  =========  =======  =========  =======
+
+The one marker in the top's file, M2.d (Metal2 area under 0.144 um2),
+lies inside the partition at x = 2,336.1 um, y = 1,147.3 um, and the
+command did not count it, because it falls in the partition's black
+box. The command keeps only the partition's shapes near its edge in
+the layout that its decks read, and there the Via2 pad at the
+partition's south edge is cut off from the Metal2 wire that it ends.
+The partition's own run, which reads that wire whole, found no M2.d
+marker.
+
+On release-1.2-first, whose free sites held ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` cells, the LU.c deck had not ended after 2 h 19 min
+alone on the machine, and the front-end deck after the same time. With
+the decap cells of this release they took 528 s and 1,258 s. Each fill
+cell draws an Activ stub that joins the rows' tie strip, which made
+each row one comb-shaped Activ polygon. The top held 936,532 fill
+cells then and holds 8,807 now, in gaps too narrow for a decap cell,
+and the decap cells' Activ stays clear of the strip.
 
 4 LVS of the hand-off netlists
 ==============================
 
 Sign-off's LVS passed at both levels: at the partition with the kit's
 SRAMs as black boxes, and at the top with the partition taken as clean
-from its passing report and the kit's SRAM as a black box. The kit's
-own LVS deck was not run on this release's hand-off netlists (section
-7); the read-back of ``make views`` holds the LVS netlists to the DEF
-(section 5).
+from its passing report and the kit's SRAM as a black box. The read-back
+of ``make views`` holds the LVS netlists to the DEF (section 5).
+
+After the release run, ``make check-kit-lvs`` (commit dd9bfdf, runs
+kit-lvs-axis-1 and kit-lvs-top-1) ran the kit's LVS deck on the same
+working build as section 3.1, with the
+procedure of the integration notes, section 2.6. Both hand-off
+netlists match their GDS::
+
+   KIT LVS PASS axis: netlists match
+   KIT LVS axis: 28229 nets, 285 pins, 60790 instances paired; 414 nets paired by choice among equals
+   KIT LVS PASS phase_meter: netlists match
+   KIT LVS phase_meter: 17007 nets, 152 pins, 283811 instances paired; 414 nets paired by choice among equals
+
+The partition's run took 368 s and the top's 1,916 s, at most 3.3 GB,
+with the top's contents of the four partitions extracted and compared
+with ``axis.cdl``. The SRAMs and the converter stub are merged into the
+level above them, so this deck does not compare which net reaches
+which of their pins, and the 412 tie-cell nets on the SRAMs' unused
+pins at each level are paired by choice. A first run at the partition,
+with the SRAMs' metal resistor marks kept, failed: the SRAMs kept 528
+and 800 resistors and the deck purged their pins, so that the
+comparison dropped them on one side. The marks are now removed with
+the other front-end shapes.
 
 5 Own checks
 ============
@@ -194,12 +271,11 @@ results of a step whose inputs are unchanged.
 7 Not run
 =========
 
-* The kit's extra DRC rules on this release's layouts, at either level.
-  On release-1.2-first's top, with filler cells, the front-end and
-  LU.c decks did not end within a session.
-* The kit's LVS of ``axis.cdl`` and ``phase_meter.cdl`` against the
-  GDS of this release. The partition's was last run on release 1.1's
-  layout, and the top's has never ended on this machine.
+* Within the release run: the kit's extra DRC rules and the kit's LVS
+  deck. Both were run afterwards on the same layouts (sections 3.1
+  and 4).
+* The kit's DRC and LVS inside the kit's SRAMs, which every run takes
+  as black boxes or merges into the level above.
 * Sign-off's extraction and timing with the fill: the command's
   extraction leaves the fill out; the own flat timing with fill stands
   in.

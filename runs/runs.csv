@@ -58,3 +58,7 @@ signoff-top-10,phase_meter,sign-off (FAIL release: routing shorts to the partiti
 top-routing-1,phase_meter,sign-off routing only (PASS),,,,0,,284647,17552,0.561,decap_fill_1.rst
 release-1.2,axis,sign-off (PASS release),0.129,0.000,0.035,0,0,405589,27983,0.562,release_1_2.rst
 release-1.2,phase_meter,sign-off (PASS release; strap and fill ECO),0.287,0.000,0.090,0,0,284647,17552,0.561,release_1_2.rst
+drc-extra-top-1,phase_meter,DRC with every deck and the extra rules (PASS; release 1.2 GDS),,,,,0,284647,17552,0.561,release_1_2.rst
+drc-extra-axis-1,axis,DRC with every deck and the extra rules (PASS; release 1.2 GDS),,,,,0,405589,27983,0.562,release_1_2.rst
+kit-lvs-axis-1,axis,PDK LVS deck on the hand-off GDS and CDL (match),,,,,,405589,27983,0.562,release_1_2.rst
+kit-lvs-top-1,phase_meter,PDK LVS deck on the hand-off GDS and CDL (match),,,,,,284647,17552,0.561,release_1_2.rst
