@@ -195,10 +195,11 @@ with ``axis.cdl``. The SRAMs and the converter stub are merged into the
 level above them, so this deck does not compare which net reaches
 which of their pins, and the 412 tie-cell nets on the SRAMs' unused
 pins at each level are paired by choice. A first run at the partition,
-with the SRAMs' metal resistor marks kept, failed: the SRAMs kept 528
-and 800 resistors and the deck purged their pins, so that the
-comparison dropped them on one side. The marks are now removed with
-the other front-end shapes.
+with the SRAMs' metal resistor marks kept, failed. The layout's SRAMs
+kept 528 and 800 resistors and lost their pins in the deck's purge,
+while the schematic's empty SRAM subcircuits were purged whole, so the
+layout's SRAMs had no partner. The marks are now removed with the
+other front-end shapes.
 
 5 Own checks
 ============
