@@ -201,6 +201,12 @@ while the schematic's empty SRAM subcircuits were purged whole, so the
 layout's SRAMs had no partner. The marks are now removed with the
 other front-end shapes.
 
+A clean clone of commit 6f74137, with an empty build folder, repeated
+``make check-kit-lvs`` and the partition's DRC with the extra rules.
+Its hand-off GDS files had this release's date-free digests, both
+netlists matched with the same counts as above (446 s and 2,098 s),
+and the partition's DRC passed again with no marker (748 s).
+
 5 Own checks
 ============
 
