@@ -320,8 +320,9 @@ below.
    strobe while an axis is in soft reset           its word is given, with valid 0 and settling 1
    response held by ``rsp_ready`` low              the decoder waits; ``cfg_ready`` stays low until the response
                                                    has gone
-   capture FIFO without room for four words        the whole new group is dropped, CAPTURE_STATUS bit 16 is set,
-                                                   DROPPED_GROUPS counts it and the next group kept has overflow 1
+   capture FIFO without room for four words, or    the whole new group is dropped, CAPTURE_STATUS bit 16 is set,
+   its holding registers still busy (groups less   DROPPED_GROUPS counts it and the next group kept has overflow 1
+   than 5 cycles apart with ``pos_ready`` low)
    crossing less than 4 cycles after the last      it waits in a one-entry holding register; a second early one is
    update                                          dropped and counted in DROPPED
    ==============================================  =============================================================

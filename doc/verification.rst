@@ -114,8 +114,8 @@ cover.
    ``doppler``         4,400   +12.6 and -12.6 MHz Doppler on two axes each, words against the        R2
                                model's phase at each strobe; timestamps
    ``beat_lost``       5,000   axis 0 beat silent for 120 cycles and axis 2 for 400, each lost        R5
-                               until a soft reset, then recovery; crossing gaps of 24 cycles on
-                               axis 3, which is kept, and of 25 on axis 0, which is lost, both
+                               until a soft reset, then recovery; crossings 24 cycles apart on
+                               axis 3, which is kept, and 25 apart on axis 0, which is lost, both
                                axes unsettled
    ``early_crossing``  6,000   axis 3 at 32.6 MHz with single crossings moved 0.9 sample late, so     R6
                                the next follows 3 cycles after; axes 2 and 1 at 40 MHz for 100
@@ -348,7 +348,7 @@ extrapolated over the saturated interval of 65,535 units, with age 255.
    Cause               Edge at which the axis is lost
    ==================  ==================================================================
    crossing gap        26 edges after the last arrival, when the next crossing arrives
-                       25 edges or more after it (a gap of 24 is accepted)
+                       25 edges or more after it (crossings 24 apart are accepted)
    reference loss      1 edge after ``ref_lost`` is first held at the pins while
                        running, or after the release if it is held then
    innovation          3 edges after the start of the update that exceeds half a fringe

@@ -962,7 +962,7 @@ def beat_lost():
     status_read(run, 0, 0x05, 0x05, cycle=quiet_stop + 60)
     run.control(0, 0, cycle=quiet_clear)
 
-    # Crossing gaps at the lost limit: 24 cycles on axis 3 is accepted, 25
+    # Crossings at the lost limit: 24 cycles apart on axis 3 is accepted, 25
     # on axis 0 loses it until its next soft reset. Both axes run unsettled,
     # because the missed crossings leave the fringe count short and a
     # settled axis would be lost by its innovation first.

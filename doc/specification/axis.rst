@@ -62,7 +62,8 @@ K1, K2 and the position are as in section 10.
    Quantity                  Bits  Format
    ========================  ====  ===================================================
    fringe count n            24    unsigned fringes, wraps
-   reference interval        15    signed instant units, saturated to +-16,383
+   reference interval        15    signed instant units, saturated to -16,384 to
+                                   16,383
    crossing interval dt      13    unsigned instant units, saturated to 0 to 8,191
    phase z                   40    two's complement fringes, 16 fraction bits, wraps
    fringe offset             24    whole fringes, set by the first update
@@ -82,10 +83,10 @@ period of 18 samples plus the skew between the two channels.
 7.2.3 Period accumulator
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The accumulator keeps the last reference crossing that arrived on
-``ref_`` in an earlier cycle. Every crossing of the axis beat adds one
-to the fringe count n, also a crossing that is dropped later. The phase
-of a crossing at instant t is computed in two stages.
+The accumulator keeps the last reference crossing that the ``ref_``
+pin register held in an earlier cycle. Every crossing of the axis beat
+adds one to the fringe count n, also a crossing that is dropped later.
+The phase of a crossing at instant t is computed in two stages.
 
 .. table:: Accumulator stages
 
@@ -118,15 +119,17 @@ cycles before.
    ==========================================  =================================================
    slot free, holding register empty           starts two cycles later
    slot taken, holding register empty          held, with its phase, instant and index
-   holding register full and released now      the held crossing starts, the new one is held
+   holding register full, its start decided    the held crossing starts two cycles later, the
+   in this cycle                               new one is held
    holding register full, not released         dropped, DROPPED counts it, the next word
                                                has its dropped flag
    ==========================================  =================================================
 
-A held crossing starts as soon as four cycles have passed since the last
-start. Its interval dt is measured from the crossing before it, so a
-dropped crossing lengthens the next interval. Crossings are ignored
-while the axis is held in soft reset.
+A held crossing's start is decided two cycles ahead, as soon as it
+would come four cycles after the last start. Its interval dt is
+measured from the crossing before it, so a dropped crossing lengthens
+the next interval. Crossings are ignored while the axis is held in soft
+reset.
 
 7.2.5 Kalman filter update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,8 +190,9 @@ The rules below set the STATUS bits and the flags of the position word.
    ===============  ===================================================================
    settled          the count of state writes since the run began (the load counts
                     as one) is nonzero and at least SETTLE_COUNT
-   lost_crossing    after the first crossing of a run, 25 cycles pass with no crossing
-                    from the beat channel (a gap of 24 cycles is accepted)
+   lost_crossing    after the first crossing of a run, 24 cycles pass with no crossing
+                    from the beat channel (crossings 24 cycles apart are accepted, 25
+                    apart set it)
    lost_fringe      the innovation exceeds 0.5 fringe in magnitude while settled
    lost_reference   ``ref_lost`` is high at the pin register while running
    ===============  ===================================================================
@@ -241,8 +245,9 @@ A request is taken when ``reg_valid`` was high while ``reg_ready`` was
 high at the pin. ``reg_ready`` rises at the second edge after the
 partition's ``rst_n`` rises. Writes to unmapped or read-only addresses
 are ignored, and reads of unmapped addresses return zero. The response
-comes a fixed number of cycles after the request cycle, except where a
-gain access waits for a filter read.
+comes a fixed number of cycles after the request cycle, in which
+``reg_valid`` is high at the port while ``reg_ready`` is high, except
+where a gain access waits for a filter read.
 
 .. table:: Response timing
 
@@ -259,9 +264,10 @@ gain access waits for a filter read.
 
 A K2 write stores the whole entry, K2 with the K1 holding register. The
 holding register is cleared to 0 by the hardware reset and kept by the
-soft reset. A gain access is made in the first cycle from the one after the request
-in which the filter does not read the table, so it waits at most one
-cycle. The filter's own read is never delayed.
+soft reset. A gain access is made in the first cycle from the second
+cycle after the request cycle in which the filter does not read the
+table, so it waits at most one cycle. The filter's own read is never
+delayed.
 
 A TIMESTAMP read reaches the buffer three cycles after the request
 cycle, and an accumulator write reaches it three cycles after the

@@ -107,8 +107,8 @@ All of them reach the partitions through their pin registers.
    ``ref_instant``  32    the crossing's instant, as ``u_reference`` gives it
    ``ref_count``    24    reference crossings since the hardware reset before this
                           one (0 for the first), wraps
-   ``ref_rate``     24    latest finished rate estimate when the crossing is
-                          registered, 0 before the first
+   ``ref_rate``     24    rate register in the ``crossing_valid`` cycle, 0 before
+                          the first
    ``ref_lost``     1     level, see below
    ===============  ====  ==========================================================
 
@@ -124,13 +124,16 @@ that is eight fringes over the span in 2^-32 fringe per instant unit.
 It is a restoring divide with one quotient bit every two cycles, because
 its 21-bit subtraction is split at bit 11 with the borrow registered. An
 estimate takes 48 cycles and one to start. At 20 MHz (S = 13,653) the
-rate is 2,516,582, and at 7.4 MHz it is 932,000.
+rate is 2,516,643, and at 7.4 MHz (S about 36,901) it is about 931,100.
 
-The first estimate after the hardware reset or a loss is finished 49
-cycles after the ninth crossing, and ``ref_rate`` carries it from the
-crossing after that. At 20 MHz this is about 110 cycles after the first
-crossing. After a loss the history restarts with the first crossing
-that ends it, and ``ref_rate`` keeps the last estimate until a new one
+After the hardware reset or a loss, the divider takes the first span at
+the end of the cycle after the ninth ``crossing_valid`` and loads the
+rate register at the end of the 48th cycle after that. ``ref_rate``
+takes the rate register as it stands in the ``crossing_valid`` cycle,
+so every crossing whose ``crossing_valid`` is 50 or more cycles after
+the ninth's carries the first estimate, and one 49 cycles after does
+not. At 20 MHz this is about 110 cycles after the first crossing.
+After a loss the history restarts with the first crossing that ends it, and ``ref_rate`` keeps the last estimate until a new one
 is finished. The estimate's own resolution is one part in 900,000 or
 better over the beat range. Its error is set by the fit error b of the
 two end instants, in samples, at most 2 x b x 256 / S of the rate. At
@@ -161,7 +164,8 @@ E1+3. With it the synchronizer gives
 where T(E1) is the value that ``timebase`` loads at E1 and ``timebase``
 is read in the cycle before E1+2. ``strobe_sequence`` counts the strobes
 taken, from 0 after the hardware reset, and STROBE_SEQUENCE reads the
-number that the next strobe will carry.
+number that the next strobe will carry. STROBE_SEQUENCE steps at edge
+E1+2.
 
 The two synchronizer stages and the edge register reset high. A strobe
 that is high when the strobe synchronizer leaves reset, or that is first
@@ -226,9 +230,9 @@ partition's ``reg_response_valid`` and ``reg_read_data`` are registered
 on arrival. The top registers accept every request and answer at the
 next edge.
 
-With the partitions answering two cycles after their pin register takes
-a request, a data word of an axis write or read takes 5 to 6 cycles and
-a top register word 4 to 5, while the streams are not held. A K2 write
+With the partitions answering two cycles after the request cycle, a
+data word of an axis write or read takes 5 to 6 cycles and a top
+register word 4 to 5, while the streams are not held. A K2 write
 that must wait for a read of the filter's gains takes 7. These figures
 are not part of the interface.
 
