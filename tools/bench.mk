@@ -30,3 +30,18 @@ bench-four-state:
 	  else echo "FAIL $$run"; status=1; fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Channel unit bench
+# ------------------------------------------------------------------
+# The beat channel at FIT_WINDOW = 2, 3 and 4 against its model's
+# vectors, in Verilator and in the four-state simulator. The runner
+# also checks that the vectors match their generator and that both
+# simulators fail on a copy with one expected instant changed. The
+# partition is built at one window, so this is the only test of the
+# code that the other windows switch on.
+UNIT_SIMULATOR ?= $(BENCH_SIMULATOR)
+
+.PHONY: unit-channel
+unit-channel:
+	$(PYTHON) tests/unit/beat_channel/run.py --simulator "$(UNIT_SIMULATOR)" --build $(BUILD)/unit/beat_channel
