@@ -549,14 +549,16 @@ $(addprefix release-kit-lvs-,$(LEVELS)): release-kit-lvs-%:
 # Continuous integration
 # ------------------------------------------------------------------
 # The partition through global placement, with its stage checks, the
-# floorplan check and equivalence; then the sign-off command's source
-# checks at both levels and its early checks on the placed partition
-# and the synthesized top.
+# floorplan check and equivalence; the channel's unit bench at every
+# accepted FIT_WINDOW; then the sign-off command's source checks at
+# both levels and its early checks on the placed partition and the
+# synthesized top.
 # Each sign-off run gets its own folder, because a run empties it.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES  ?= 12
 
 ci: ci-flow
+	$(MAKE) --no-print-directory unit-channel
 	signoff run signoff/axis.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/axis.ci
 	signoff run signoff/phase_meter.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/phase_meter.ci
 	signoff run signoff/axis.toml --early $(call results,axis)/3_3_place_gp.def

@@ -637,6 +637,40 @@ their writes, a copy of the conditioner that subtracts half of
 OFFSET fails ``soft_reset``, and setting writes that started late in a
 draft of ``soft_reset`` failed on their load edges.
 
+The mutant checks draw from each level as it is built, at
+FIT_WINDOW = 2, where ``crossing_fit`` takes the bracketing pair and its
+fit selection for windows 3 and 4 is not elaborated. No run of this
+bench can show a fault in that selection. It shows at the ports of a
+partition built at 3 or 4, and the channel's unit bench (specification,
+section 7.1.9) tests it: that bench runs a channel at each window
+against the model, and ``make ci`` runs it in both simulators
+(``make unit-channel``). Each one-line fault of the selection below
+was made on a copy of the RTL of commit 914c2d4 and run in that bench
+in the four-state simulator. The figures are the edges, of 23,412 at
+each window, whose output differed from the model. Every fault fails
+the bench. The fault at line 220 was also run in Verilator, with the
+same counts.
+
+.. table:: Faults of the fit selection in the channel's unit bench
+
+   =============================================================  ==========  ==========
+   Fault in ``crossing_fit.sv``                                   Window 3    Window 4
+   =============================================================  ==========  ==========
+   213: a slope of zero taken as positive (``!= '0`` term at 1)   340         0
+   213: a negative slope taken as positive (sign term at 1)       1,516       2,520
+   214: ``fit_below`` inverted                                    21,485      20,841
+   215: ``fit_above`` inverted                                    16,835      19,034
+   218: ``if (!fit_positive)`` made ``if (fit_positive)``         22,950      23,248
+   220: ``else if (fit_below)`` made ``else if (!(fit_below))``   21,485      20,841
+   221: all ones, not 0, for a crossing before the span           2,200       1,271
+   222: ``else if (fit_above)`` made ``else if (!(fit_above))``   16,835      19,034
+   229: divisor selection inverted                                18,518      21,479
+   230: triple divisor selection inverted                         18,402      20,467
+   =============================================================  ==========  ==========
+
+The first fault is caught at window 3 only; section 7 lists the case
+that window 4 lacks.
+
 5.4 Coverage
 ------------
 
@@ -788,3 +822,9 @@ written. They are not failures, and no case covers them.
 * The bench takes the data words of an axis write at least 5 cycles
   apart, the lower figure of the specification's 5 to 6 cycles. A K2
   write that waits for a filter read takes 7.
+* The channel's unit vectors at FIT_WINDOW = 4 hold no crossing whose
+  fitted slope is exactly zero, which the selection must send to the
+  bracketing pair. It needs y[n] - y[n-1] = -3 (y[n+1] - y[n-2]), which
+  noise can give. A copy that takes a zero slope as positive differs
+  from the model on 340 edges at window 3 and on none at window 4
+  (section 5.3).

@@ -314,4 +314,7 @@ them with ``python3 model/beat_channel.py --write-cases
 tests/cases/beat_channel``, and ``tests/unit/beat_channel/run.py`` runs
 the testbench in Verilator and in the simulator. It also checks that the
 committed vectors match the model and that the testbench fails on a
-vector with one instant changed.
+vector with one instant changed. ``make unit-channel`` runs it, and the
+test command of continuous integration includes that rule. It is the
+only test of the fit selection of FIT_WINDOW = 3 and 4, which the
+partition, built at 2, does not contain.
